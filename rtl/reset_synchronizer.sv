@@ -1,0 +1,26 @@
+// Reset synchronizer: asserts at once, releases after two clock edges
+module reset_synchronizer (
+    input  logic clk,
+    input  logic async_rst_n,
+    input  logic test_mode,
+    output logic rst_n
+);
+
+    logic stage1;
+    logic stage2;
+
+    always_ff @(posedge clk or negedge async_rst_n) begin
+        if (!async_rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= 1'b1;
+            stage2 <= stage1;
+        end
+    end
+
+    // In test mode the pin drives the domain directly, so that a shifted
+    // zero in the chain never resets the domain.
+    assign rst_n = test_mode ? async_rst_n : stage2;
+
+endmodule
