@@ -240,7 +240,7 @@ Channel registers
      - ``MARKED_ROWS``
      - RW
      - 0
-     - bits 15:0, rows that lost a trace to an ADC reset; bits 21:16 the step of the last such row
+     - bits 15:0, rows whose step was in progress (triggered and not complete) while the ADC side was in reset or had not yet resumed; bits 21:16 the step of the last such row
 
 The counters 0x04 to 0x08 saturate at 0xFFFF. Any write to a counter clears it (bits 21:16 of ``MARKED_ROWS`` too). A clear and a count in the same cycle give 0.
 
@@ -255,7 +255,9 @@ A sweep is 64 frequency steps, 0 to 63. For each step the sequencer:
 #. raises ``synth_req`` with ``synth_step`` set to the step, and holds both until ``synth_ack`` is high, then lowers ``synth_req``; a new ``synth_req`` is raised only after ``synth_ack`` has been seen low;
 #. issues ``TRACES_PER_STEP`` triggers. The first follows ``synth_ack`` by one cycle, and each later one comes ``TRIGGER_INTERVAL`` cycles after the one before. A trigger that finds a channel reporting ``chan_busy`` waits until none does and counts one interval error.
 
-A trigger is a one-cycle pulse of ``synth_trig`` together with a trigger to every channel. Trace t of a step (from 0) is pump-on when t is even and pump-off when t is odd. ``synth_pump_on`` shows the pump state of the latest trigger and holds it until the next. ``chan_busy`` and ``chan_free`` are read only from 8 cycles after the latest trigger on, since they return through boundary registers.
+A trigger is a one-cycle pulse of ``synth_trig`` together with a trigger to every channel, both from registers that change on the same clk_core edge. Trace t of a step (from 0) is pump-on when t is even and pump-off when t is odd. ``synth_pump_on`` shows the pump state of the latest trigger and holds it until the next. ``chan_busy`` and ``chan_free`` are read only from 8 cycles after the latest trigger on, since they return through boundary registers.
+
+A step is in progress from the start of its wait for the channels, and ``SEQ_STATUS`` bits 5:0 move to the next step when the last trigger of a step is issued. A sweep ends, and ``start`` and ``SEQ_STATUS`` bit 8 fall, when the last trigger of step 63 (or of the step in progress when ``stop`` was written) is issued. Only a sweep that reaches step 63 counts as completed. ``stop`` written during the wait for the channels still runs that step. ``start`` and ``stop`` written together while idle start nothing and clear ``continuous``. ``SEQ_STATUS`` bit 10 is high while the sequencer waits for the channels, before a step or before a held trigger. In the top register space ``reg_addr[11:8]`` is not decoded.
 
 Channel behaviour
 -----------------
@@ -265,7 +267,7 @@ Each channel accumulates traces into a row of 1,024 signed 32-bit sums and sends
 Trigger alignment
 ~~~~~~~~~~~~~~~~~
 
-A trigger to the channel advances a 2-bit Gray trigger count in clk_core and queues a descriptor (pump on, first, last, step, count) in a queue of three. The count crosses into the ADC domain and is stored with every ADC word, so the words read from the FIFO show where each trigger arrived. A trace starts at the first word whose count differs from the previous word's count and matches a queued descriptor. Descriptors queued ahead of the matching one are retired as missed traces. A changed count with no queued descriptor starts nothing. A word whose count changes while a trace is active does not end that trace; the descriptor of the new count is retired and counted in ``REFUSED_TRIGGERS``. A trigger that finds the queue full is refused as well and does not advance the count.
+A trigger to the channel advances a 2-bit Gray trigger count in clk_core and queues a descriptor (pump on, first, last, step, count) in a queue of three. The count changes on the clk_core edge after the one that samples ``trig_valid`` at the channel's pins, and passes a two-flop synchronizer in the ADC domain. The first word of the trace is therefore the one whose samples are taken at the channel's pins on the first adc_clk rising edge from 21.2 to 33.7 ns after the clk_core edge that samples ``trig_valid``, or on the edge after it when the synchronizer resolves late. At the pins of ``sacc_top``, where ``trig_valid`` leaves on the edge on which ``synth_trig`` rises, that is 29.9 to 42.4 ns after that edge, or one adc_clk cycle later. The count crosses into the ADC domain and is stored with every ADC word, so the words read from the FIFO show where each trigger arrived. A trace starts at the first word whose count differs from the previous word's count and matches a queued descriptor. Descriptors queued ahead of the matching one are retired as missed traces. A changed count with no queued descriptor starts nothing. A word whose count changes while a trace is active does not end that trace; the descriptor of the new count is retired and counted in ``REFUSED_TRIGGERS``. A trigger that finds the queue full is refused as well and does not advance the count.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -277,7 +279,7 @@ A pump-on trace adds its samples to the row and a pump-off trace subtracts them.
 Rows and buffers
 ~~~~~~~~~~~~~~~~
 
-Two row buffers alternate between steps. When the descriptor marked last of a step ends (its trace completes, or it is retired, cut or refused), the step is complete and its buffer is read out as one row. A row in which no trace completed reads out as zeros. ``chan_free`` is high while the buffer that the next step will use has been read out completely. ``chan_busy`` is high from the cycle after a trigger reaches the channel until its trace has ended or its descriptor has been retired.
+Two row buffers alternate between steps. When the descriptor marked last of a step ends (its trace completes, or it is retired, cut or refused), the step is complete and its buffer is read out as one row. A row in which no trace completed reads out as zeros. ``chan_free`` is high while the buffer that the next step will use has been read out completely. ``chan_busy`` is high from the second cycle after the one in which ``trig_valid`` is high at the channel's pins, until the cycle after its trace has taken its last word or its descriptor has been retired.
 
 Row port of sacc_channel
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +308,7 @@ Each domain has its own reset pin. A reset is asserted asynchronously and releas
      - ``reg_ack`` low and requests ignored during the reset. A request already taken by clk_core completes there with its own address and data, and is not acknowledged.
    * - ``adcN_rst_n``
      - channel N's ADC capture and the FIFO on both sides
-     - channel N's descriptors are retired at once as missed traces, an active trace is cut and treated as missed, and the row of the step in progress is counted in ``MARKED_ROWS``. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
+     - channel N's descriptors are retired at once as missed traces, an active trace is cut and treated as missed, and the row of the step in progress is counted once in ``MARKED_ROWS``. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
 
 While the logic behind a port is in reset the port accepts nothing. Register requests wait, stream beats are neither sent nor taken, and ADC samples are dropped. The first cycle after a reset ends may carry an access; it is taken once the internal reset has ended.
 

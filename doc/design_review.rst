@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases R-1 to R-4. Each row below names the failing case, its severity, what the plan now says, and the bench run, assertion or flow run that would fail if the fault came back. Bench runs are named by their plusargs (``+test=...``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An ADC reset held longer than a step stops the block. The channel keeps queueing descriptors that never see their trigger count, its step never ends, ``chan_free`` stays low and the sequencer stops all four fibers.
+     - high
+     - While the ADC side is in reset, each descriptor is retired at once as a missed trace, a retired first trace passes its overwrite flag on, and a row with no completed trace reads out as zeros.
+     - ``+test=adc_reset``: ``adc1_rst_n`` held across two steps in mid-sweep; the other channels' rows are exact and channel 1 resumes.
+   * - DR-2
+     - Trigger marks matched to descriptors by order. One lost mark (a reset pulse in the crossing, a word dropped at a full FIFO) or one extra mark shifts every later trace onto its neighbour's descriptor.
+     - high
+     - A 2-bit Gray trigger count rides in every FIFO word and descriptors are matched by count. Skipped counts are retired, a new count inside an active trace is refused, and the sequencer waits for ``chan_busy`` to fall before a trigger.
+     - ``+test=adc_reset``: a minimum-length ADC reset placed in each cycle of the trigger crossing. ``+test=registers``: a trigger interval shorter than the trace.
+   * - DR-3
+     - Reset synchronizers are scan flops, so a shifted 0 resets a whole domain in shift mode.
+     - high
+     - Each reset synchronizer passes its pin through when ``test_mode`` is 1, and the pins are held inactive in shift. Reset crossings are listed for ``func``, with a ``shift`` entry of their own.
+     - Open: the scan shift simulation through every chain comes with the routed netlists.
+   * - DR-4
+     - The zero of a first trace took precedence over forwarding, so at bins 4 and 8 a position kept only the last contribution of its bin.
+     - high
+     - Priority is forwarding, then zero for a first trace, then read data.
+     - ``+test=bins``: first traces at bins 4 and 8, in steps of one trace and of several.
+   * - DR-5
+     - At bin 8, port A read an address in the cycle that port B wrote it. The SRAM has no conflict handling and its model shows nothing.
+     - medium
+     - Port A is not enabled for a contribution that forwards or that belongs to a first trace.
+     - Assertion in ``sram_2p_512x32``, active in every run.
+   * - DR-6
+     - ``cfg_rst_n`` cleared the held address and data while clk_core was taking them, so a wrong register could be written. ``core_rst_n`` could corrupt read data in the same way.
+     - medium
+     - Held words have no reset and are copied in the first cycle that the synchronizer shows the request or acknowledge. A request taken before a cfg reset completes but is not acknowledged.
+     - ``+test=resets``: each of the two resets asserted in every core cycle of a write and of a read.
+   * - DR-7
+     - Spectra left in position pairs, interleaved beat by beat, so each spectrum spread over 31 cycles.
+     - medium
+     - A 16-beat reorder buffer sends each position's 16 beats consecutively.
+     - ``+test=spectra``: every spectrum's beats consecutive; the ``spectrum_cycles`` figure.
+   * - DR-8
+     - The throughput run with fast ADC clocks either lost trigger marks in dropped words or, without traces, measured only the FIFO.
+     - medium
+     - The Gray trigger count survives dropped words, and dropped words are counted.
+     - ``+test=overflow``: traces running, sums checked against the model fed the same dropped words.
+   * - DR-9
+     - Holding ``tile_ready`` low until the pair swap left idle cycles on the spectrum stream at each tile boundary (16.016 cycles a spectrum over four tiles).
+     - medium
+     - The swap takes no cycle from either stream: a short write-side skid takes the next tile's first beats during the last reads.
+     - ``+test=spectra``: ``spectrum_cycles`` at most 16.0 over four back-to-back tiles.
+   * - DR-10
+     - In shift mode the test clock reached the cfg root near the west pin and the ADC roots deep in each partition, about 3.3 ns of skew block-wide.
+     - medium
+     - Dedicated test-clock taps: a branch up each partition's west strip for the ADC clock mux, and a padded tap from the top's balanced level for the cfg clock mux.
+     - Open: the clock script on the routed layout, both modes and corners.
+   * - DR-11
+     - The plan's utilization is not the sign-off command's ``utilisation_pct``, which counts the macros (about 78% for a partition at 52%).
+     - medium
+     - Utilization is defined as standard-cell area over the core outside the macros, and measured by the project's own script.
+     - ``scripts/check_floorplan.py`` in CI on the placed channel.
+   * - DR-12
+     - SRAM input hold was quoted at slews no tree gives; at 0.1 to 0.2 ns clock slew each input needs about 0.7 ns of padding at the slow corner.
+     - medium
+     - Budget corrected to about 7,000 um2 of hold cells a channel against roughly 25,000 allowed.
+     - Open: the hold-buffer report on the routed netlists.
+   * - R-1
+     - At bin 8 the last trace of a step lasts 51 us. All four ``chan_free`` are high, so the sequencer retuned the synthesizer during the last trace, and part of every row was summed at the wrong frequency.
+     - high
+     - ``chan_busy`` is high from the trigger's arrival until its trace ends or is retired, and the sequencer raises ``synth_req`` only when no channel is busy, reading the levels from 8 cycles after the latest trigger.
+     - ``+test=workload``: the bench fails if ``synth_req`` rises while any trace is being recorded; its ADC data depends on ``synth_step``.
+   * - R-2
+     - Both sides of the partition's row port are registered, so a valid/ready stop either lost the beats already on the wire or took one beat twice. The register bus had the same problem.
+     - high
+     - The row port uses one-beat credits (``row_valid`` in cycle n only after ``row_ready`` in cycle n-2) and the top keeps room for three beats in flight. The register bus is a four-phase handshake.
+     - ``+test=backpressure``: every row beat checked once, none missing, under random ``row_ready``.
+   * - R-3
+     - A first trace cut short by an ADC reset had overwritten part of the row, and the next trace then added to sums from two steps earlier in the rest.
+     - high
+     - An ADC reset ends the active trace at once as a missed trace, passing on its overwrite flag and clearing the lanes' forwarding history.
+     - ``+test=adc_reset``: ADC reset in the middle of a step's first trace; the row holds only its own step's traces.
+   * - R-4
+     - After an ADC reset the cleared trigger count synchronizer could start a trace up to three ADC cycles before its trigger.
+     - medium
+     - The ADC side writes nothing for 4 adc_clk cycles after its reset; the core side retires descriptors until the first word arrives and takes its count as the reference.
+     - ``+test=adc_reset``: a trigger just after an ADC reset; the trace is aligned to its own trigger.
+
+Checked and found sound: the corner-turn bank mapping with one beat a cycle each way, lane addressing at bins 1 and 2, forwarding across FIFO bubbles, the buffer ping-pong with ``chan_free``, the ADC input delays of 8.0 and 1.0 ns, the die fit (4 x 820 + 3 x 30 = 3,370 um of 3,400), the pin counts on every edge, the port budgets, the SRAM read path, the clk_core insertion estimate against 5.1 ns, the scan chain counts and the IR-drop split.

@@ -1,0 +1,182 @@
+// The sample FIFO carries ADC words from the ADC domain to clk_core. Storage is
+// one flop word per entry behind its own clock gate, and the pointers cross as
+// Gray codes. A word that finds the FIFO full is dropped, and the drops are
+// counted in a Gray counter that crosses as well, so clk_core sees how many
+// words were lost in each cycle. The read side delivers a word in every cycle
+// in which it holds one.
+module chan_sample_fifo #(
+    // Must be a power of two (8, 16 or 32) for the Gray pointers
+    parameter int FIFO_DEPTH = 16
+) (
+    input  logic        write_clk,
+    input  logic        write_rst_n,
+    input  logic        scan_en,
+    input  logic        write_valid,
+    input  logic [31:0] write_word,
+
+    input  logic        read_clk,
+    input  logic        read_rst_n,
+    output logic        read_valid,
+    output logic [31:0] read_word,
+    output logic [3:0]  dropped_increment
+);
+
+    localparam int ADDR_WIDTH = $clog2(FIFO_DEPTH);
+    localparam int POINTER_WIDTH = ADDR_WIDTH + 1;
+
+    function automatic logic [POINTER_WIDTH-1:0] pointer_gray(input logic [POINTER_WIDTH-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [3:0] drop_gray_of(input logic [3:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    logic [POINTER_WIDTH-1:0] write_pointer;
+    logic [POINTER_WIDTH-1:0] write_gray;
+    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [POINTER_WIDTH-1:0] read_gray;
+    logic [POINTER_WIDTH-1:0] read_gray_sync;
+    logic [POINTER_WIDTH-1:0] write_gray_sync;
+
+    // Write side
+    bit_synchronizer #(
+        .WIDTH (POINTER_WIDTH)
+    ) u_read_pointer_sync (
+        .clk      (write_clk),
+        .rst_n    (write_rst_n),
+        .async_in (read_gray),
+        .sync_out (read_gray_sync)
+    );
+
+    logic                     full;
+    logic                     write_accept;
+    logic                     write_drop;
+    logic [POINTER_WIDTH-1:0] write_pointer_next;
+
+    assign full = write_gray == {~read_gray_sync[POINTER_WIDTH-1 -: 2], read_gray_sync[POINTER_WIDTH-3:0]};
+    assign write_accept = write_valid & ~full;
+    assign write_drop = write_valid & full;
+    assign write_pointer_next = write_pointer + 1'b1;
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_pointer <= '0;
+            write_gray <= '0;
+        end else if (write_accept) begin
+            write_pointer <= write_pointer_next;
+            write_gray <= pointer_gray(write_pointer_next);
+        end
+    end
+
+    // Drop counter
+    logic [3:0] drop_count;
+    logic [3:0] drop_gray;
+    logic [3:0] drop_count_next;
+
+    assign drop_count_next = drop_count + 4'd1;
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            drop_count <= 4'd0;
+            drop_gray <= 4'd0;
+        end else if (write_drop) begin
+            drop_count <= drop_count_next;
+            drop_gray <= drop_gray_of(drop_count_next);
+        end
+    end
+
+    // Storage, one clock gate per entry
+    logic [31:0] storage [FIFO_DEPTH];
+
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+        logic        entry_clk;
+        logic [31:0] entry_word;
+
+        clock_gate u_entry_gate (
+            .clk         (write_clk),
+            .enable      (write_accept && write_pointer[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry)),
+            .scan_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge write_rst_n) begin
+            if (!write_rst_n) begin
+                entry_word <= 32'd0;
+            end else begin
+                entry_word <= write_word;
+            end
+        end
+
+        assign storage[entry] = entry_word;
+    end
+
+    // Read side. An entry is read only once the synchronized write pointer
+    // shows it, so its word has been stable for at least one clk_core cycle.
+    bit_synchronizer #(
+        .WIDTH (POINTER_WIDTH)
+    ) u_write_pointer_sync (
+        .clk      (read_clk),
+        .rst_n    (read_rst_n),
+        .async_in (write_gray),
+        .sync_out (write_gray_sync)
+    );
+
+    logic                     empty;
+    logic [POINTER_WIDTH-1:0] read_pointer_next;
+
+    assign empty = read_gray == write_gray_sync;
+    assign read_pointer_next = read_pointer + 1'b1;
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_pointer <= '0;
+            read_gray <= '0;
+            read_valid <= 1'b0;
+            read_word <= 32'd0;
+        end else begin
+            read_valid <= ~empty;
+            if (!empty) begin
+                read_pointer <= read_pointer_next;
+                read_gray <= pointer_gray(read_pointer_next);
+                read_word <= storage[read_pointer[ADDR_WIDTH-1:0]];
+            end
+        end
+    end
+
+    // Drop count in clk_core, as the change since the previous cycle
+    logic [3:0] drop_gray_sync;
+    logic [3:0] drop_seen;
+    logic [3:0] drop_previous;
+
+    bit_synchronizer #(
+        .WIDTH (4)
+    ) u_drop_sync (
+        .clk      (read_clk),
+        .rst_n    (read_rst_n),
+        .async_in (drop_gray),
+        .sync_out (drop_gray_sync)
+    );
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            drop_seen[bit_index] = ^(drop_gray_sync >> bit_index);
+        end
+    end
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            drop_previous <= 4'd0;
+            dropped_increment <= 4'd0;
+        end else begin
+            drop_previous <= drop_seen;
+            dropped_increment <= drop_seen - drop_previous;
+        end
+    end
+
+    always @(posedge write_clk) begin
+        assert (FIFO_DEPTH >= 4 && (FIFO_DEPTH & (FIFO_DEPTH - 1)) == 0)
+            else $error("chan_sample_fifo: FIFO_DEPTH %0d is not a power of two", FIFO_DEPTH);
+    end
+
+endmodule

@@ -1,0 +1,198 @@
+// Row arbiter: four credit-based channel row ports onto one valid/ready stream.
+// Each channel has a small buffer and gets a credit only while the buffer can
+// hold every beat that its outstanding credits may still bring. The output
+// sends one channel's segment of eight beats (32 positions) at a time and
+// takes the channels with data in round-robin order.
+module top_row_arbiter (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    output logic [3:0]       chan_row_ready,
+    input  logic [3:0]       chan_row_valid,
+    input  logic [3:0][63:0] chan_row_data,
+    input  logic [3:0][5:0]  chan_row_step,
+    input  logic [3:0][9:0]  chan_row_pos,
+    input  logic [3:0]       chan_row_last,
+
+    output logic             row_valid,
+    input  logic             row_ready,
+    output logic [63:0]      row_data,
+    output logic [1:0]       row_chan,
+    output logic [5:0]       row_step,
+    output logic [9:0]       row_pos,
+    output logic             row_last
+);
+
+    // A credit given in cycle c brings its beat into the input register in
+    // cycle c+3 and into the buffer in c+4, so the credits of the last four
+    // cycles count as in flight. Four entries carry one channel at its full
+    // rate of a beat every two cycles.
+    localparam int DEPTH = 4;
+    localparam int POINTER_BITS = $clog2(DEPTH);
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    localparam int BEAT_BITS = 64 + 6 + 10 + 1;
+    localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+    typedef logic [BEAT_BITS-1:0] beat_t;
+
+    beat_t [3:0]                  beat_in_q;
+    logic [3:0]                   valid_in_q;
+    beat_t [3:0][DEPTH-1:0]       buffer;
+    logic [3:0][POINTER_BITS-1:0] write_ptr;
+    logic [3:0][POINTER_BITS-1:0] read_ptr;
+    logic [3:0][COUNT_BITS-1:0]   count;
+    logic [3:0][2:0]              credit_history;
+    logic [3:0][2:0]              in_flight;
+    logic [3:0][COUNT_BITS:0]     reserved;
+    logic [3:0]                   not_empty;
+    logic [3:0]                   has_data;
+    beat_t [3:0]                  head;
+
+    logic                         in_segment;
+    logic [1:0]                   current;
+    logic                         load_output;
+    logic                         pop;
+    logic                         segment_end;
+    logic [3:0]                   pop_channel;
+    beat_t                        selected;
+    logic [63:0]                  selected_data;
+    logic [5:0]                   selected_step;
+    logic [9:0]                   selected_pos;
+    logic                         selected_last;
+    logic                         next_found;
+    logic [1:0]                   next_channel;
+
+    // input registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_in_q <= '0;
+            beat_in_q <= '0;
+        end else begin
+            for (int n = 0; n < 4; n++) begin
+                valid_in_q[n] <= chan_row_valid[n];
+                beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], chan_row_pos[n], chan_row_last[n]};
+            end
+        end
+    end
+
+    // buffer state and credits
+    always_comb begin
+        for (int n = 0; n < 4; n++) begin
+            not_empty[n] = count[n] != '0;
+            head[n] = buffer[n][read_ptr[n]];
+            in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(credit_history[n][2]);
+            reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ptr <= '0;
+            read_ptr <= '0;
+            count <= '0;
+            credit_history <= '0;
+            chan_row_ready <= '0;
+        end else begin
+            for (int n = 0; n < 4; n++) begin
+                if (valid_in_q[n]) begin
+                    write_ptr[n] <= write_ptr[n] == LAST_ENTRY ? '0 : write_ptr[n] + 1'b1;
+                end
+                if (pop_channel[n]) begin
+                    read_ptr[n] <= read_ptr[n] == LAST_ENTRY ? '0 : read_ptr[n] + 1'b1;
+                end
+                if (valid_in_q[n] && !pop_channel[n]) begin
+                    count[n] <= count[n] + 1'b1;
+                end else if (pop_channel[n] && !valid_in_q[n]) begin
+                    count[n] <= count[n] - 1'b1;
+                end
+                credit_history[n] <= {credit_history[n][1:0], chan_row_ready[n]};
+                chan_row_ready[n] <= reserved[n] < (COUNT_BITS+1)'(DEPTH);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer <= '0;
+        end else begin
+            for (int n = 0; n < 4; n++) begin
+                if (valid_in_q[n]) begin
+                    buffer[n][write_ptr[n]] <= beat_in_q[n];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int n = 0; n < 4; n++) begin
+            assert (!(valid_in_q[n] && count[n] == COUNT_BITS'(DEPTH) && !pop_channel[n]))
+                else $error("top_row_arbiter: beat from channel %0d with its buffer full", n);
+        end
+    end
+
+    // The beat that ends a segment is still counted in its buffer, so the
+    // channel just served competes only with a further beat.
+    always_comb begin
+        for (int n = 0; n < 4; n++) begin
+            has_data[n] = pop_channel[n] ? count[n] > COUNT_BITS'(1) : not_empty[n];
+        end
+    end
+
+    always_comb begin
+        next_found = 1'b0;
+        next_channel = current;
+        for (int k = 1; k <= 4; k++) begin
+            if (!next_found && has_data[current + 2'(k)]) begin
+                next_found = 1'b1;
+                next_channel = current + 2'(k);
+            end
+        end
+    end
+
+    // segment selection
+    assign selected = head[current];
+    assign {selected_data, selected_step, selected_pos, selected_last} = selected;
+    assign load_output = !row_valid || row_ready;
+    assign pop = in_segment && load_output && not_empty[current];
+    assign segment_end = pop && selected_pos[4:2] == 3'd7;
+
+    always_comb begin
+        for (int n = 0; n < 4; n++) begin
+            pop_channel[n] = pop && current == 2'(n);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_segment <= 1'b0;
+            current <= 2'd0;
+        end else begin
+            if (!in_segment || segment_end) begin
+                in_segment <= next_found;
+                current <= next_channel;
+            end
+        end
+    end
+
+    // output register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_valid <= 1'b0;
+            row_data <= '0;
+            row_chan <= 2'd0;
+            row_step <= 6'd0;
+            row_pos <= 10'd0;
+            row_last <= 1'b0;
+        end else if (load_output) begin
+            row_valid <= pop;
+            if (pop) begin
+                row_data <= selected_data;
+                row_chan <= current;
+                row_step <= selected_step;
+                row_pos <= selected_pos;
+                row_last <= selected_last;
+            end
+        end
+    end
+
+endmodule
