@@ -123,7 +123,7 @@ Tiles (``tile_*``)
    A tile is 64 steps by 32 positions of one channel, 512 beats. Beats arrive step by step from step 0 to 63, and within a step in rising position order. ``tile_pos`` is the first position of the beat, so ``tile_pos[4:0]`` takes the values 0, 4, ..., 28 and ``tile_pos[9:5]`` names the tile's group of 32 positions. ``tile_chan`` and ``tile_pos[9:5]`` are the same in every beat of a tile. ``tile_last`` marks the 512th beat. A tile that breaks these rules gives undefined spectra, and the next tile is still taken correctly once ``tile_last`` has been seen.
 
 Spectra (``spec_*``)
-   Each tile leaves as 32 spectra, one for each of its positions in rising order. A spectrum is 16 beats; beat j holds steps 4j to 4j+3 of position ``spec_pos``, step 4j in bits 15:0, and ``spec_step`` is 4j. ``spec_last`` marks the 16th beat. The 16 beats of a spectrum are consecutive: with ``spec_ready`` held high, ``spec_valid`` does not fall inside a spectrum. With tiles arriving back to back and ``spec_ready`` high, the stream carries one beat each cycle across tile boundaries, so a run of four or more tiles takes at most 16.0 cycles a spectrum from the first spectrum beat to the last.
+   Each tile leaves as 32 spectra, one for each of its positions in rising order. A spectrum is 16 beats; beat j holds steps 4j to 4j+3 of position ``spec_pos``, step 4j in bits 15:0, and ``spec_step`` is 4j. ``spec_chan`` is the tile's ``tile_chan``, and ``spec_pos`` is 32 times the tile's ``tile_pos[9:5]`` plus the position within the tile. ``spec_last`` marks the 16th beat. The 16 beats of a spectrum are consecutive: with ``spec_ready`` held high, ``spec_valid`` does not fall inside a spectrum. With tiles arriving back to back and ``spec_ready`` high, the stream carries one beat each cycle across tile boundaries, so a run of four or more tiles takes at most 16.0 cycles a spectrum from the first spectrum beat to the last.
 
    The corner turn holds two tiles. ``tile_ready`` is low only while the next tile would overwrite a tile that is still being read out, and while ``core_rst_n`` holds the core in reset.
 
@@ -291,7 +291,7 @@ The trigger inputs (``trig_valid``, ``trig_pump_on``, ``trig_first``, ``trig_las
 Resets
 ------
 
-Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which is 5 cfg_clk, 8 adc_clk and 11 clk_core cycles; the clocks keep running through a reset. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
+Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; the clocks keep running through a reset. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@
 // in which it holds one.
 module chan_sample_fifo #(
     // Must be a power of two (8, 16 or 32) for the Gray pointers
-    parameter int FIFO_DEPTH = 16
+    parameter int FIFO_DEPTH = 32
 ) (
     input  logic        write_clk,
     input  logic        write_rst_n,

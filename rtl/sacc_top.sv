@@ -116,6 +116,17 @@ module sacc_top (
     logic [3:0][9:0]  chan_row_pos;
     logic [3:0]       chan_row_last;
 
+    // The channel ties csr_rdata[31:22] and row_pos[1:0] to zero (its widest
+    // register has 22 bits, and a beat starts at a multiple of 4). Those pins
+    // have no timing arc in the channel's view, so they are not captured here.
+    logic [3:0][31:0] csr_rdata_used;
+    logic [3:0][9:0]  chan_row_pos_used;
+
+    for (genvar channel = 0; channel < 4; channel++) begin : g_tied_bits
+        assign csr_rdata_used[channel] = {10'd0, csr_rdata[channel][21:0]};
+        assign chan_row_pos_used[channel] = {chan_row_pos[channel][9:2], 2'b00};
+    end
+
     // clocks and resets
     clock_mux u_cfg_clock_mux (
         .functional_clk (cfg_clk),
@@ -203,7 +214,7 @@ module sacc_top (
         .csr_addr              (csr_addr),
         .csr_wdata             (csr_wdata),
         .csr_ack               (csr_ack),
-        .csr_rdata             (csr_rdata)
+        .csr_rdata             (csr_rdata_used)
     );
 
     // sequencer
@@ -242,7 +253,7 @@ module sacc_top (
         .chan_row_valid (chan_row_valid),
         .chan_row_data  (chan_row_data),
         .chan_row_step  (chan_row_step),
-        .chan_row_pos   (chan_row_pos),
+        .chan_row_pos   (chan_row_pos_used),
         .chan_row_last  (chan_row_last),
         .row_valid      (row_valid),
         .row_ready      (row_ready),

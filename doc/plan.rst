@@ -1,0 +1,555 @@
+Mbabane-SACC design plan
+========================
+
+Mbabane-SACC accumulates Brillouin gain traces for the four fibers of the interrogator and turns the stored rows into per-position gain spectra. Each fiber has its own channel partition. A channel takes two 14-bit samples per 80 MHz ADC cycle, lines every trace up with the pump trigger and the range offset, bins the samples along the fiber and keeps a signed 32-bit running sum for each of 1,024 positions. When a frequency step ends, the channel rounds its row to 16 bits and sends it towards DRAM. The DRAM later returns tiles of 64 steps by 32 positions, and the corner turn at the top level sends each position's 64-step spectrum to the fitting engine.
+
+The block is built in IHP SG13G2 with the kit's SRAMs and runs at 115 MHz (clk_core, 8.695 ns). One hardened channel macro is placed four times, and the top level around it holds the register port, the step sequencer, the row arbiter and the corner turn. What is seen at the ports and registers is specified in Mbabane-SACC interface, and this document does not repeat it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 26 18
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+     - planned cells
+   * - channel partition
+     - ``sacc_channel``
+     - ``u_chan0`` to ``u_chan3``
+     - four two-port 512x32
+     - 12,000 each
+   * - top
+     - ``sacc_top``
+     - the block
+     - four single-port 512x32
+     - 15,000
+
+The channel is instantiated without parameter overrides and placed in R0 from the same LEF, GDS and Liberty views, so it does not know its own number. The row arbiter adds the channel tag.
+
+Data flow and throughput
+------------------------
+
+Samples enter each channel at its north edge, cross into clk_core through a FIFO, and are binned into contributions for two accumulate lanes. Each lane owns the even or the odd positions of both row buffers. At the end of a step the readout reads the finished buffer and sends the row through the south edge to the top's row arbiter, which interleaves the four channels onto the write-DMA stream. Tiles come back on the read-DMA stream into the corner turn and leave as spectra.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - path
+     - needed
+     - provided
+   * - channel input
+     - 160 MSa/s, which is 160/115 = 1.39 samples per core cycle
+     - one FIFO word of two samples per core cycle, 2.0 samples per cycle, 44% headroom
+   * - accumulate lanes
+     - at bin 1, two contributions per word
+     - one contribution per lane per cycle
+   * - channel readout
+     - 256 beats a row
+     - one beat every two cycles, 512 cycles a row
+   * - row stream
+     - 4 x 256 = 1,024 beats a step
+     - up to one beat a cycle at the pins, fed by four readouts of one beat every two cycles
+   * - corner turn
+     - 512 beats a tile each way
+     - one beat a cycle each way, 16 cycles a spectrum
+
+The testbench measures the channel input as ``channel_samples_per_cycle`` (at least 2.0) and the corner turn as ``spectrum_cycles`` (at most 16.0).
+
+The rows of one step need at least 1,024 cycles (8.9 us) on the row stream. A step at the register reset values (``TRACES_PER_STEP`` of 2, ``TRIGGER_INTERVAL`` of 1,024 cycles) lasts about 2,048 cycles. A shorter step is held back by ``chan_free`` until the rows before it have left, so a slow row stream lengthens the sweep and never loses data.
+
+A trace lasts (``RANGE_OFFSET`` + 1,024 B) samples at 160 MSa/s, where B is the bin size. With no offset that is 6.4 us (736 core cycles) at bin 1 and 51.2 us (5,888 cycles) at bin 8. A trigger interval shorter than the trace makes every trigger wait for ``chan_busy`` to fall and count an interval error, so software scales the interval with the bin.
+
+Channel partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - clock
+     - job
+   * - ``chan_adc_capture``
+     - adc_clk
+     - registers the 30 ADC pins in flops beside them and adds the synchronized trigger count to every word
+   * - ``chan_sample_fifo``
+     - adc_clk to clk_core
+     - asynchronous FIFO of 32-bit words with Gray pointers, drops and counts a word that finds it full
+   * - ``chan_trace_ctrl``
+     - clk_core
+     - trigger port and descriptor queue, trace start by trigger count, range offset, bin and position counting, row buffer swap, status port
+   * - ``chan_binner``
+     - clk_core
+     - realigns odd offsets, adds the two samples of a word that fall in one bin, sends at most one contribution per lane per cycle
+   * - ``chan_accum_lane``
+     - clk_core
+     - two instances (``u_lane_even``, ``u_lane_odd``), each with its two banks, read, add or subtract, saturate and write with same-bin forwarding
+   * - ``chan_readout``
+     - clk_core
+     - reads the finished buffer, shifts, rounds, saturates to 16 bits, packs four positions a beat, drives the row port
+   * - ``chan_csr``
+     - clk_core
+     - channel registers on the ``csr_*`` bus
+
+ADC capture and sample FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture unit writes one word every ADC cycle, laid out as ``{count[1:0], ovr[1:0], data[27:0]}``. The count is the channel's 2-bit Gray trigger count. It is kept in a clk_core flop in ``chan_trace_ctrl`` and crosses into the ADC domain through one ``bit_synchronizer`` a bit. After the ADC domain leaves reset the capture unit writes nothing for four ADC cycles, so that this synchronizer holds a settled count before the first word.
+
+The FIFO stores ``FIFO_DEPTH`` words in flops, with one ``clock_gate`` per entry on the write clock. Both pointers are Gray coded and cross through ``bit_synchronizer`` chains. The read side has no ready input. It hands over one word in every cycle in which it holds one, and ``chan_trace_ctrl`` takes it. Dropped words are counted on the write side in a Gray-coded counter that crosses to clk_core and feeds ``DROPPED_WORDS``.
+
+Since clk_core drains words faster than the ADC writes them, the FIFO only holds the words in flight through the two pointer crossings. A written word is seen by the read side within three core cycles (26 ns), and the read of it is seen by the write side within three ADC cycles (37.5 ns). With one read cycle that is about 72 ns, so the write side sees at most about six words. Eight entries is therefore the least that never drops a word at the rated clocks. We plan 16, which leaves a wide margin over that round trip. ``FIFO_DEPTH`` is the channel's main area lever and may be set to 8, 16 or 32 after the first synthesis. It must be a power of two for the Gray pointers. Each entry costs about 2,600 um2 (32 scan flops of 63.5 um2, the entry's clock gate and its part of the read multiplexer), so 16 entries take about 42,000 um2 and going to 8 frees about 21,000 um2, which is 4.5 points of channel utilization (estimate).
+
+Trace control and binning
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trace control turns the trigger port into descriptors and matches them to FIFO words by trigger count, as specified in Mbabane-SACC interface, Trigger alignment. Every word read from the FIFO goes to the binner one cycle later, split into its earlier and later sample. The first word of a trace comes with a start flag and the trace's parameters (bin select, range offset, first flag, pump state and buffer), which the binner latches. Trace control also cuts an active trace at once when the ADC domain enters reset. The binner reports when the last contribution of a trace has been sent, so that trace control can retire the descriptor and, for the last trace of a step, hand the buffer to the readout.
+
+Position k of a row is kept in lane k mod 2 at address k/2 of that lane's bank for the current buffer. The numbering of samples and positions is the one in Mbabane-SACC interface, Accumulation. For an odd range offset the binner holds one sample back, so that the samples of one bin are always added together. The lanes then see this pattern:
+
+===  ======================  ==========================  =====================================
+bin  contributions per word  words that reach each lane  contributions in a row to one address
+===  ======================  ==========================  =====================================
+1    2, one in each lane     every word                  1
+2    1, the pair sum         every other word            1
+4    1                       2 of every 4 words          2
+8    1                       4 of every 8 words          4
+===  ======================  ==========================  =====================================
+
+A contribution carries the sample or pair sum sign-extended to 16 bits, the lane address, the buffer, and flags for subtract (pump-off trace) and first (first trace of the step, or the trace that inherited the first flag).
+
+Accumulate lane
+~~~~~~~~~~~~~~~
+
+Each lane is a four-stage pipeline around its two ``sram_2p_512x32`` banks, one per row buffer. Port A of each bank only reads and port B only writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - C0
+     - The address goes to port A of the bank for the contribution's buffer. Port A is enabled only when the contribution neither forwards nor belongs to a first trace.
+   * - C1
+     - The bank reads. Its output is captured in a flop at the SRAM pins at the end of the cycle, because the slow-corner read takes 6.56 to 6.69 ns of the 8.695 ns cycle.
+   * - C2
+     - ``old`` is chosen, and the sum register takes ``sat32(old + value)`` for a pump-on trace or ``sat32(old - value)`` for a pump-off trace.
+   * - C3
+     - The sum register is written through port B at the contribution's address.
+
+``old`` is chosen with this priority:
+
+#. the lane's sum register, when the previous valid contribution of this lane had the same address and buffer (forwarding)
+#. zero, when the contribution belongs to a first trace
+#. the captured read data
+
+C2 is a one-cycle loop by design. A 32-bit add or subtract, the saturation and the select feed the sum register, which feeds the select again. It cannot be pipelined without losing back-to-back contributions to one address, so it is placed in the lane's band beside the SRAM pins.
+
+Take bin 8 with no range offset. Position 8 is in the even lane at address 4 and gets four contributions, c0 = x64 + x65, c1 = x66 + x67, c2 = x68 + x69 and c3 = x70 + x71, from four FIFO words in four consecutive cycles. Before them the lane's last contribution was position 6 at address 3. In a trace that is not the first of its step this happens (M[4] is the stored sum and S the sum register):
+
+=====  =======================  ================  ================  ===================================
+cycle  C0, port A               C1                C2, sum register  C3, port B
+=====  =======================  ================  ================  ===================================
+t      c0 reads address 4
+t+1    c1 forwards, port A off  c0 captures M[4]
+t+2    c2 forwards, port A off  c1                S = M[4] + c0
+t+3    c3 forwards, port A off  c2                S = S + c1        c0 writes address 4
+t+4                             c3                S = S + c2        c1 writes address 4
+t+5                                               S = S + c3        c2 writes address 4
+t+6                                                                 c3 writes M[4] + c0 + c1 + c2 + c3
+=====  =======================  ================  ================  ===================================
+
+The read for c1 would return M[4] before c0's result is written, which is why c1 to c3 take the sum register. Port A is also left off for them. At t+3, a read by c3 would meet c0's write to the same address in the same cycle. The kit's two-port SRAM has no conflict handling, and its simulation model shows nothing wrong in that case, so the design must never do it. The wrapper asserts in every simulation that no cycle reads and writes one address.
+
+In the first trace of a step, c0 takes zero in place of M[4] and port A stays off for it too, because the stored value belongs to an earlier step. c1 to c3 still forward. If the zero ranked above forwarding, position 8 would end up holding c3 alone.
+
+Forwarding compares with the previous valid contribution however long ago it came, so FIFO bubbles between c1 and c2 change nothing, because the sum register holds its value until the next valid contribution. A complete trace ends at address 511 of each lane and the next one starts at address 0, so consecutive traces never match. A trace cut by an ADC reset can end anywhere, so trace control then pulses ``clear_history``, after which no contribution forwards from the ones before it. Without that, a first trace that follows the cut one could pick up the cut trace's partial sum in place of its zero. A buffer swap waits until both lanes report that no contribution is left in any stage.
+
+Each data bit has its port A output and port B input within 10 um of each other on the SRAM's pin edge, and bit i of the two banks lines up across the lane band. The loop is therefore laid out as 32 bit slices about 17.7 um apart, with the address and control pins in the middle of the edge. Hold cells needed on port B's data go on the branch from the sum register to the SRAM only, so that they add nothing to the loop.
+
+Readout
+~~~~~~~
+
+The readout starts when trace control hands it a finished buffer, with the step number and a flag for a row in which no trace completed, which reads out as zeros. A beat carries positions 4b to 4b+3. The even lane holds positions 4b and 4b+2 at addresses 2b and 2b+1 of its bank, and the odd lane holds 4b+1 and 4b+3 at the same addresses. So one beat takes two reads from each lane, and the readout makes them over two cycles. Read data comes back two cycles after the request through the lane's capture flops. The readout reads port A of the bank that is not being accumulated. The lane's own reads have priority if the two ever meet on one bank, and an assertion checks that they never do.
+
+Each sum becomes ``sat16((sum + r) >>> READOUT_SHIFT)``, where r is 2 to the power (``READOUT_SHIFT`` - 1), or 0 for a shift of 0. It is computed in 33 bits, so the rounding never overflows. With a shift of 4, a sum of 1,000 gives 63 and a sum of -1,000 gives -62, since -62.5 rounds up. A sum of 2^31 - 1 saturates to 32,767 at any shift up to 16.
+
+Beats go into a small output FIFO of four beats, and reads are only started when the FIFO has room for all that is in flight. The row port uses credits instead of valid/ready, as specified in Mbabane-SACC interface, Row port of sacc_channel.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+``chan_csr`` holds the registers listed in Mbabane-SACC interface, Channel registers, registers the ``csr_*`` bus on both sides, and hands bin select and range offset to trace control (taken at trace start) and the readout shift to the readout (taken at row start). Its counters take one-cycle event pulses from the units, and ``CHAN_STATUS`` reads their status levels.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - clock
+     - job
+   * - ``top_cfg_port``
+     - cfg_clk to clk_core
+     - four-phase register port, crossing by a synchronized request and acknowledge
+   * - ``top_csr``
+     - clk_core
+     - top registers and the decode onto each channel's ``csr_*`` bus
+   * - ``top_sequencer``
+     - clk_core
+     - sweeps of 64 steps, traces per step with on and off alternating, trigger interval, the synthesizer handshake, triggers to ``synth_trig`` and the channels
+   * - ``top_row_arbiter``
+     - clk_core
+     - credits to the four row ports, round robin in segments of eight beats, adds ``row_chan``
+   * - ``top_corner_turn``
+     - clk_core
+     - tiles in and spectra out through four ``sram_1p_512x32``
+
+Register port
+~~~~~~~~~~~~~
+
+The cfg_clk side of ``top_cfg_port`` takes a request into held words and raises a request level, which crosses into clk_core through a ``bit_synchronizer``. The core side copies the held address, direction and data in the first cycle in which the synchronized level shows, performs the access, and raises an acknowledge level that comes back the same way with the read data held beside it. These held words have no reset, because they are read only while the request or acknowledge that qualifies them is up. A reset therefore never changes them under the other side, which is the case described in Mbabane-SACC interface, Resets.
+
+Sequencer and row arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer follows Mbabane-SACC interface, Sequencer and synthesizer handshake. It starts a step only when all four channels report ``chan_free``, and a trigger only when none reports ``chan_busy``. The trigger goes to all four channels in the same cycle from the top's port registers.
+
+The row arbiter keeps a four-beat buffer for each channel and gives the channel a credit only while that buffer can hold every beat its outstanding credits may still bring. It sends one channel's segment of eight beats at a time, takes the channels with data in round-robin order, and adds ``row_chan``. While one segment leaves, the other channels fill their buffers.
+
+Corner turn
+~~~~~~~~~~~
+
+The corner turn holds two tiles, one in each SRAM pair (SRAMs 0 and 1, and SRAMs 2 and 3). One pair is written with the incoming tile while the other is read out as spectra. A 32-bit word holds two neighbouring positions of one step, the even one in bits 15:0, so it is one half of a tile beat unchanged. With q = (p mod 32)/2 the index of the position pair and s the step, the word is stored in SRAM (q + s) mod 2 of the pair at address 8s + q/2 (integer division). A tile of 64 steps by 16 words a step fills both SRAMs of the pair exactly.
+
+Take the tile beat of step s = 5 that carries positions 44 to 47 (``tile_pos`` = 44, so ``tile_pos[9:5]`` = 1 and p mod 32 = 12):
+
+==========  =  ====================  =================  ==============
+positions   q  beat bits             SRAM of the pair   address
+==========  =  ====================  =================  ==============
+44 and 45   6  ``tile_data[31:0]``   (6 + 5) mod 2 = 1  8 x 5 + 3 = 43
+46 and 47   7  ``tile_data[63:32]``  (7 + 5) mod 2 = 0  8 x 5 + 3 = 43
+==========  =  ====================  =================  ==============
+
+Every beat writes one word into each SRAM of the pair. For step 6 the same positions go to SRAM 0 and SRAM 1 the other way round, at address 51.
+
+On the read side the corner turn takes one position pair at a time. For q = 6 the first cycle reads step 0 from SRAM 0 at address 3 and step 1 from SRAM 1 at address 11, and the second cycle reads step 2 from SRAM 0 at address 19 and step 3 from SRAM 1 at address 27. Steps s and s + 1 of one pair are always in different SRAMs, so each cycle reads one word from each. After these two cycles the corner turn holds steps 0 to 3 of positions 44 and 45, which is the first beat of each of their spectra. Position 44 leaves as 16 consecutive beats while position 45's beats wait in a reorder buffer, and then position 45 follows. The buffer holds 16 or 17 beats in steady state and has 20 slots, so that the reads in flight are covered when ``spec_ready`` falls. A position pair takes 32 cycles to read and yields 32 beats, so one beat leaves every cycle, 16 cycles a spectrum and 512 cycles a tile.
+
+The pairs swap when a tile is complete and the previous tile has been read. A three-beat skid on the write side takes the first beats of the next tile while the last reads of the previous one are made, so the swap costs neither stream a cycle. ``tile_ready`` falls only when the next tile would overrun a pair that is still being read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - macro
+     - per level
+     - use
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind ``sram_2p_512x32``
+     - 4 a channel
+     - buffer 0 and buffer 1 of the even lane and of the odd lane, port A reads, port B writes
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind ``sram_1p_512x32``
+     - 4 at the top
+     - corner-turn pairs 0 and 1
+
+Figures from the kit's datasheets, LEF and Liberty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - two-port 512x32
+     - single-port 512x32
+   * - outline (w x h)
+     - 685.49 x 219.77 um
+     - 416.64 x 191.34 um
+   * - area
+     - 150,650 um2
+     - 79,720 um2
+   * - signal pins
+     - Metal2, all on one long edge
+     - Metal2, all on one long edge
+   * - supply pins
+     - ``VDD!``, ``VSS!``, ``VDDARRAY!`` on Metal4, upright
+     - the same
+   * - clock to output, slow (1.08 V, 125 C)
+     - 6.56 to 6.69 ns
+     - 6.38 to 6.51 ns
+   * - clock to output, fast (1.32 V, -55 C)
+     - 2.39 to 2.44 ns
+     - 2.34 to 2.40 ns
+   * - input hold, slow, at 0.1 to 0.2 ns clock slew
+     - data 1.0 to 1.1 ns, address 0.8 to 1.0 ns
+     - data 0.9 to 1.0 ns, address 0.8 to 1.0 ns
+   * - input hold, fast
+     - up to 0.43 ns
+     - up to 0.43 ns
+
+The read times cover clock slews up to 0.2 ns and loads up to 34 fF. Hold is quoted for sharp data, which is the worst case.
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, as the datasheet requires, and hold every BIST input inactive. The block has no memory BIST. The two-port wrapper ties port A's write inputs and port B's read input off, and writes all 32 bits through the bit mask. The fast Liberty of the SRAMs is characterized at -55 C while the standard cells' fast corner is at -40 C. We time the fast corner with both as they are.
+
+Wrappers
+--------
+
+Every SRAM, clock gate, clock mux and synchronizer stands behind a wrapper module, so that the RTL above them holds no kit cell.
+
+======================  ===================================  ============================================================================
+wrapper                 contains                             notes
+======================  ===================================  ============================================================================
+``sram_2p_512x32``      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  port A reads, port B writes, asserts that no cycle reads and writes one address
+``sram_1p_512x32``      ``RM_IHPSG13_1P_512x32_c2_bm_bist``  one enable and a write flag, all 32 bits written
+``clock_gate``          ``sg13g2_slgcp_1``                   test enable on ``scan_en``
+``clock_mux``           ``sg13g2_mux2_2``                    test clock select at a clock root, ``test_mode`` is static
+``bit_synchronizer``    two flops a bit                      ``WIDTH`` bits, each crossing on its own
+``reset_synchronizer``  two flops                            asserts at once, releases on the second edge, passes the pin when ``test_mode`` is 1
+======================  ===================================  ============================================================================
+
+Note that ``sg13g2_slgcp_1`` is on the platform's list of cells that synthesis and repair must not choose. The wrapper instantiates it by name, so it is kept, and the kit has no other size of it to swap to.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 26 18
+
+   * - clock
+     - source
+     - sinks
+     - tree
+     - limits
+   * - clk_core, 8.695 ns
+     - west pin within 30 um of the southwest corner
+     - the top, and each partition through its south ``clk_core`` pin
+     - trunk along the top strip to its centre, then a balanced two-level H to the four partition pins and the top's local trees
+     - insertion 5.1 ns, skew 0.8 ns block-wide and 0.5 ns in a partition
+   * - adc_clkN, 12.5 ns
+     - north pin above partition N
+     - capture flops and the FIFO write side, in the partition's north band
+     - local tree from the clock mux at the pin, capture flops on a short branch
+     - insertion 2.7 ns, skew 0.5 ns
+   * - cfg_clk, 20 ns
+     - west pin
+     - ``top_cfg_port``
+     - local tree
+     -
+
+Every partition has its ``clk_core`` pin at the middle of its south edge. The four pins are then 850 um apart, centred on the block, and a two-level H from the middle of the top strip reaches them with equal wire. The top's own sinks hang on the same H and are delayed to the partitions' latency, which the tree script reads from the channel's timing view. Inside a partition the tree climbs the west strip to the north band and the two lane bands. The SRAM clock pins hang on the register tree next to their capture flops, not on a separate macro tree. The kit's Liberty limits fanout to 8, on clock nets too, so each entry's clock gate in the FIFO drives its 32 flops through a small tree of its own.
+
+Insertion delay of clk_core, pin to any sink:
+
+==================================================  =======  ===================
+part                                                planned  basis
+==================================================  =======  ===================
+trunk and H, pin to a partition's ``clk_core`` pin  2.3 ns   estimate
+inside a partition                                  1.8 ns   estimate
+total                                               4.1 ns
+with 5% late derate                                 4.3 ns
+limit                                               5.1 ns   the specification's
+margin                                              0.8 ns
+==================================================  =======  ===================
+
+The block-wide skew limit of 0.8 ns is split into 0.5 ns among the sinks of one partition, which is that partition's own limit, and 0.3 ns among the four partition pins and the top's own sinks.
+
+In ``shift`` mode the adc_clk and cfg_clk sinks become clk_core sinks, and the insertion and skew limits of clk_core hold in both modes. The test input of each partition's adc_clk mux therefore comes from a dedicated branch of the partition's clk_core tree up its west strip, tapped so that the ADC-domain flops arrive within 0.5 ns of the partition's core flops. The test input of the cfg_clk mux is taken from the top's balanced level and padded to the block's latency. Functional paths between domains are timed in ``shift`` as well, because the scan flops' data checks have no scan-enable condition, and their hold is repaired from the same budget.
+
+Resets
+------
+
+Each domain has its own reset pin (``core_rst_n``, ``cfg_rst_n``, ``adcN_rst_n``), asserted asynchronously and released through a ``reset_synchronizer`` in each domain that it reaches. The partitions synchronize their own resets. In a channel there are three:
+
+===================  ================  ===============================  ====================================================
+instance             clock             asserted by                      resets
+===================  ================  ===============================  ====================================================
+``u_core_rst_sync``  clk_core          ``core_rst_n``                   every clk_core flop except the FIFO read side
+``u_adc_rst_sync``   ADC domain clock  ``adc_rst_n`` or ``core_rst_n``  capture and FIFO write side
+``u_fifo_rst_sync``  clk_core          ``adc_rst_n`` or ``core_rst_n``  FIFO read side, also telling trace control that the ADC side is in reset
+===================  ================  ===============================  ====================================================
+
+An ADC reset thus flushes the FIFO from both sides at once. What each reset clears, what the other side sees, and each reset's minimum length are specified in Mbabane-SACC interface, Resets. With ``test_mode`` at 1 each synchronizer passes its pin straight through and the pins are held inactive, so a bit shifted through a synchronizer's flops never resets a domain.
+
+Modes and scan
+--------------
+
+The SDC has two modes. ``func`` has clk_core, ``adc_clk0`` to ``adc_clk3`` (``adc_clk`` in the channel) and, at the top, cfg_clk. In ``shift`` the only clock is clk_core at 50 ns on the ``clk_core`` pin, and ``test_mode`` selects it at every other clock root through a ``clock_mux``. Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``.
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2, is the smallest). Chains hold one clock domain each, so no shift path crosses domains, and are planned at 450 flops at most against the specification's 500.
+
+=======  ========  ======  =====================  ===============  =====================
+level    domain    chains  scan ports             capacity at 450  flops (upper bound)
+=======  ========  ======  =====================  ===============  =====================
+channel  adc_clk   3       0 to 2 of the channel  1,350            about 580
+channel  clk_core  3       3 to 5 of the channel  1,350            about 1,310
+top      clk_core  9       24 to 32               4,050            about 4,430
+top      cfg_clk   1       33                     450              under 150
+=======  ========  ======  =====================  ===============  =====================
+
+At the top level the ports of ``u_chanN`` are scan ports 6N to 6N+5. The flop figures are the register bits of the elaborated RTL, before synthesis removes constant and duplicate registers, so they are upper bounds (estimate). In the ADC domain 512 of them are FIFO storage. The top's clk_core bits, most of them in the corner turn's reorder buffer and the row arbiter's buffers, may pass the capacity of nine chains at 450, though not the specification's 500. The first synthesis counts the flops of each domain, and the chain lengths are recorded with that run.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, first sized 3,400 by 1,700 um. The outline is fixed from the routed cell area once the RTL is frozen.
+
+The four partitions, 820 by 1,330 um each, sit in a row along the north edge, 20 um below it, with 30 um channels between them. They take 4 x 820 + 3 x 30 = 3,370 um of the 3,400 um width, which leaves 15 um at the east and west ends. The top's core must therefore come within 15 um of those edges, closer than the platform's default core margin of 17.5 um. Below the partitions, 1,700 - 20 - 1,330 = 350 um of height is left for the top strip.
+
+==============  ====  ==================================  =====================================================================================
+edge            pins  placement                           contents
+==============  ====  ==================================  =====================================================================================
+top, west       97    along the strip's 350 um            ``clk_core`` at the southwest corner, resets, register port, synthesizer controls
+top, north      128   32 above each partition             ``adcN_*``
+top, south      325   along the 3,400 um edge             row, tile and spectrum streams, test pins below the partition whose chains they serve
+channel, north  32    4.0 um pitch, centred               ``adc_*``, with ``adc_clk`` in the middle of its bus
+channel, south  186   2.4 um pitch, about 450 um centred  test, trigger, status and ``csr_*`` to the west, ``clk_core`` and ``core_rst_n`` in the middle, row port to the east
+==============  ====  ==================================  =====================================================================================
+
+Top strip layout
+~~~~~~~~~~~~~~~~
+
+From west to east the strip holds the register port, the top registers and the sequencer near the west pins, the row arbiter near the centre above the ``row_`` pins, and the corner turn. The corner turn's four SRAMs (4 x 416.64 = 1,667 um) stand in a row flush with the south core edge at the east end of the strip, mirrored (MX) so that their pins face north to the corner-turn logic. That leaves about 150 um of height above them for the logic. The ``tile_`` and ``spec_`` pins lie west of the SRAM row.
+
+Every port of a partition except clocks and resets is registered inside the partition, and the top registers its side too, so a path between levels is flop, wire, flop. The longest is the trigger from the sequencer at the west end to ``u_chan3``, about 3 mm of buffered wire in one cycle. Top-level signals cannot cross a partition, because the partitions block every layer the top routes on. They run in the strip and in the 30 um channels.
+
+Inside a partition
+~~~~~~~~~~~~~~~~~~
+
+The core is inset 4.8 um from the west edge, 4.96 um from the east edge and 3.78 um (one row) from the north and south edges. A strip of at least 115 um along the west side carries every vertical route, because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally. The SRAM column (685.49 um) stands flush with the east core edge, from x = 129.12 um, and every bank has a 4 um keep-out ring. The floorplan script takes the south band, lane band and gap heights (120, 70 and 10 um) and snaps each SRAM to a row, which gives this stack from north to south:
+
+===================  ===========  ===========  =====================================================
+row                  height (um)  from y (um)  contents
+===================  ===========  ===========  =====================================================
+north band           169.01       1,157.21     ADC capture, FIFO, trace control, binner, north pins
+even bank, buffer 0  219.77       937.44       R0, pins down
+even lane band       71.29        866.15       even lane loop and the capture flops of both banks
+even bank, buffer 1  219.77       646.38       MX, pins up
+gap                  10.81        635.57       no cells
+odd bank, buffer 0   219.77       415.80       R0, pins down
+odd lane band        71.29        344.51       odd lane loop and the capture flops of both banks
+odd bank, buffer 1   219.77       124.74       MX, pins up
+south band           120.96       3.78         readout, row output, registers, south pins
+===================  ===========  ===========  =====================================================
+
+The SRAMs take 4 x 219.77 = 879.08 um of the 1,322.44 um core height, and the bands and gap take the other 443.36 um. The north band is the largest because it holds the FIFO, whose 512 storage flops alone are about 32,500 um2.
+
+The west strip's vertical layers are Metal2 and Metal4, with tracks on the cells' 0.48 um site pitch rather than the platform's 0.42 um. At the minimum width of 115 um that is 239 tracks a layer, 479 in all. As placed, the strip is 124.32 um wide, 259 tracks a layer and 518 in all, of which the via stacks under the three TopMetal1 straps that cross it take about 50. The busiest horizontal line is the one through the lowest bank. It is crossed by the readout's requests and read data for both lanes (43 signals each), about 70 signals between the north and south bands, and the clock branches, about 170 in all. The line through the top bank carries the binner's two contribution buses (31 signals each) in place of the readout's, about 140. So at most 36% of the free tracks are needed (estimate).
+
+Power grid
+----------
+
+A partition has Metal1 rails under the cells, vertical TopMetal1 straps over the whole partition (3.2 um wide every 37.8 um), which are its supply pins, and horizontal Metal5 straps across the SRAMs' upright Metal4 supply pins (2.0 um wide every 10 um). The SRAMs' ``VDD!`` pins cover only the 47 um of periphery next to the signal edge, so the Metal5 pitch is kept well below that. ``VDDARRAY!`` is joined to ``VDD``. The top has its own Metal1 rails and TopMetal1 straps in the strip, with Metal5 straps across the corner-turn SRAMs. TopMetal2 is chip power. Its straps run east to west across the whole block and reach the partitions' TopMetal1 pins through TopVia2 at every crossing. Any TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for more than 50 um, power straps and rings included (the kit's TM2.bR).
+
+Via1 to Via4 are 20 ohm a cut in the kit's LEF, against 4 ohm for TopVia1 and 2.2 ohm for TopVia2, so every connection from a rail or an SRAM pin up to the straps is a via array.
+
+The specification's static IR-drop limit of 3% a rail is split between the levels, since their drops add: 1.5% inside a partition, measured from its TopMetal1 pins, and 1.5% at the top, measured from the TopMetal2 straps. At the 1.20 V typical supply each part is 18 mV. From the SRAM datasheet's typical power of 47.6 uW/MHz a macro and a rough figure for the cells, a channel draws about 30 mW and the block about 150 mW (estimate), so a partition carries about 25 mA a rail.
+
+Timing budgets
+--------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Every SRAM output goes straight into a capture flop beside the pins. At the slow corner:
+
+================================================================  =====  ===================
+item                                                              ns     basis
+================================================================  =====  ===================
+clock to ``A_DOUT``, clock slew up to 0.2 ns, load up to 34 fF    6.69   kit Liberty
+5% late derate on it                                              0.33
+wire to the capture flop                                          0.05   estimate
+capture flop setup (``sg13g2_sdfrbpq_1``)                         0.35   kit Liberty
+setup uncertainty                                                 0.26   the specification's
+total                                                             7.68
+cycle                                                             8.695
+================================================================  =====  ===================
+
+About 1.0 ns is left. With the datasheet's 6.62 ns at nominal load the total is 7.6 ns. Nothing else fits in that cycle, which is why the capture flop is a stage of its own. The single-port read is 0.18 ns shorter. The SRAM figures rest on the kit's Liberty model.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The SRAM inputs need 0.8 to 1.1 ns of hold at the slow corner, while a launching flop's clock to output is about 0.4 ns. With the 50 ps hold uncertainty each input needs about 0.7 ns of padding at the slow corner. One ``sg13g2_dlygate4sd3_1`` (16.3 um2) gives 0.54 to 0.73 ns there, so we budget two a pin. Setup at the SRAM inputs is negative for address and data, so the padding costs nothing on those paths. At the fast corner the SRAM needs at most 0.43 ns and the padding scales down with the cells, so the slow corner sets the count.
+
+ADC window
+~~~~~~~~~~
+
+Data at the ADC pins is valid from 4.5 ns before to 1.0 ns after each rising edge of the forwarded clock. Against the clock at the pin that is an input delay of 12.5 - 4.5 = 8.0 ns max and 1.0 ns min. At the capture flop, with L the clock's insertion from the ``adc_clk`` pin and d the data path from the pin:
+
+=====  ==========================================  =====================================
+check  slack at the slow corner, in ns             at L = 0.7 ns, d = 0.1 ns (estimate)
+=====  ==========================================  =====================================
+setup  12.5 - 8.0 - 0.26 - 0.35 + 0.95 L - 1.05 d  4.45 ns
+hold   1.0 - 0.05 + 0.22 + 0.95 d - 1.05 L         0.53 ns
+=====  ==========================================  =====================================
+
+Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The capture flops therefore sit on a short branch right after the clock mux (planned L of 0.7 ns). Beyond about 1.2 ns of L each ADC input would need hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. The path from the capture flops into the FIFO storage is inside the domain's 0.5 ns skew and may need a few hold cells of its own.
+
+Ports
+~~~~~
+
+The other ports are timed against the mean clock arrival at their registers. What the specification leaves inside the block is the cycle less the outside delay and the 0.26 ns setup uncertainty:
+
+============================  =============  ===========
+ports                         outside delay  left inside
+============================  =============  ===========
+``row_*``, ``tile_*``         4.3 ns         4.1 ns
+``spec_*``                    3.9 ns         4.5 ns
+``synth_*``                   4.8 ns         3.6 ns
+``reg_*`` (cfg_clk, 20 ns)    10 ns          9.7 ns
+============================  =============  ===========
+
+Every port is planned with a register near its pin, so 3.6 ns is ample.
+
+Hold-buffer budget
+~~~~~~~~~~~~~~~~~~
+
+Hold cells may take at most 10% of the standard-cell area at each level, in both modes and at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 30 18
+
+   * - level
+     - standard-cell area
+     - budget
+     - SRAM input padding (estimate)
+     - left
+   * - channel
+     - 243,800 um2 at 52%
+     - 24,400 um2
+     - 216 pins x 2 x 16.3 = 7,050 um2
+     - 17,350 um2
+   * - top
+     - about 300,000 um2 (15,000 cells at 20 um2)
+     - 30,000 um2
+     - 176 pins x 2 x 16.3 = 5,750 um2
+     - 24,250 um2
+
+A two-port SRAM has 54 driven inputs (port A address and two enables, port B address, data and two enables), and a single-port SRAM has 44. The rest of the budget covers the ADC capture path into the FIFO, the long clk_core paths into the partitions and the shift paths between domains. The top's area is an estimate from the planned cell count.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization here is the standard-cell area (every placed cell except fill and decap) over the core area outside the macros' outlines. The target is 52% in each partition. A partition's core is 810.24 x 1,322.44 = 1,071,490 um2, and outside its SRAMs 1,071,490 - 4 x 150,650 = 468,890 um2. So 52% is 243,800 um2 of cells, about 20 um2 for each of the 12,000 planned cells. The sign-off command's ``utilisation_pct`` counts the macros as cells, and would read (243,800 + 602,600) / 1,071,490 = 79% for the same partition. Our own script measures the plan's figure.
+
+Sizes
+-----
+
+==============  =============  ==============================
+item            planned        bound
+==============  =============  ==============================
+channel cells   about 12,000   24,000 in the sign-off limits
+top cells       about 15,000   30,000 in the sign-off limits
+block cells     about 63,000
+``FIFO_DEPTH``  16             8 to 32
+==============  =============  ==============================
+
+The cell counts are estimates. The first synthesis will correct them, and the count will be recorded with that run together with the chosen ``FIFO_DEPTH``.

@@ -1,0 +1,90 @@
+# sacc_top: four placed channel partitions, the corner turn and the top logic
+
+ifndef PROJECT_DIR
+  PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+export DESIGN_NAME = sacc_top
+export PLATFORM = ihp-sg13g2
+
+# sources
+DESIGN_JSON = $(PROJECT_DIR)/designs/sacc_top.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+  export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+else
+  export VERILOG_FILES ?= $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+endif
+export SDC_FILE = $(PROJECT_DIR)/constraints/sacc_top.func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# macros: the channel's placed views and the corner turn's SRAMs
+CHANNEL_VIEWS = $(PROJECT_DIR)/build/flow/sacc_channel/abstract
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/sacc_channel.lef $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/sacc_channel_slow.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHANNEL_SRAM_LIB)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+    $(CHANNEL_VIEWS)/sacc_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+    $(CHANNEL_VIEWS)/sacc_channel_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+    $(CHANNEL_VIEWS)/sacc_channel_typ.lib
+# The channel's RTL is read with the top's and stays a black box, but its
+# SRAM wrappers still name the two-port macro, so synthesis gets its view too.
+CHANNEL_SRAM_LIB = $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES) $(CHANNEL_SRAM_LIB)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export DIE_AREA = 0 0 3400 1700
+# The core ends at the partitions' west and east edges and at the last row
+# below their north edge, so that no sliver of rows is left beside them
+# without a strap.
+export CORE_AREA = 15.36 11.34 3385.44 1678.32
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Partitions in a row along the north edge: the west one's origin, the
+# pitch (820 um wide with 30 um channels) and the distance from the north edge.
+export PARTITION_X = 15.36
+export PARTITION_PITCH = 850
+export PARTITION_NORTH_GAP = 20
+# The corner turn's SRAM row is flush with the south and east core edges,
+# with gaps wide enough for the scan ports of the partitions above.
+export SRAM_GAP = 30
+export MACRO_KEEPOUT = 4
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+
+# placement
+# Sizing may change a cell's width; the kit's default allows only same-footprint swaps.
+override export MATCH_CELL_FOOTPRINT = 0
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
+
+# scan chains: clock root and its scan port numbers
+export SCAN_CHAINS = clk_core {24 25 26 27 28 29 30 31 32} cfg_clk {33}
+# Chains are planned at 450 flops against the specification's 500.
+export SCAN_PLANNED_LENGTH = 450
+export SCAN_MAX_LENGTH = 500

@@ -1,0 +1,11 @@
+# Global routing layers and capacity
+# Metal2 carries most pin access, so it is derated most to keep detailed
+# routing out of crowded gcells.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
+    set_global_routing_layer_adjustment TopMetal1 0.15
+}

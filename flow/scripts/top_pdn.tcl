@@ -1,0 +1,32 @@
+# Top power grid: Metal1 rails and TopMetal1 straps for the top's cells,
+# TopMetal2 straps as the block's supply pins, joined to the partitions'
+# TopMetal1 pins, and Metal5 straps across each SRAM's Metal4 supply pins
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells and chip power
+# TopMetal2 straps stay 4 um wide, under the 5 um above which the kit asks
+# for 5 um spacing along parallel runs.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 37.8 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 25.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions: TopMetal2 onto their TopMetal1 supply pins
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells sacc_channel
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,53 @@
+# Top level as the flow builds it, with the placed channel's views
+include = "signoff/sacc_top.limits.toml"
+design = "designs/sacc_top.json"
+
+[files]
+synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
+odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"
+gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sacc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sacc_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "sacc_channel"
+lef = "build/flow/sacc_channel/abstract/sacc_channel.lef"
+gds = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/6_final.gds"
+lib = { slow = "build/flow/sacc_channel/abstract/sacc_channel_slow.lib", typical = "build/flow/sacc_channel/abstract/sacc_channel_typ.lib", fast = "build/flow/sacc_channel/abstract/sacc_channel_fast.lib" }
+
+# Scan-data pins are checked in every mode, so the scan ports keep 40% of
+# their chain's cycle outside in func; 3.5 ns is the clk_core figure.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
