@@ -214,7 +214,7 @@ Channel registers
    * - 0x03
      - ``CHAN_STATUS``
      - RO
-     -
+     - 0x1
      - bit 0 ``chan_free``, bit 1 ``chan_busy``, bit 2 trace active, bit 3 ADC domain in reset or not yet resumed, bit 4 readout active
    * - 0x04
      - ``MISSED_TRACES``
@@ -267,14 +267,16 @@ Each channel accumulates traces into a row of 1,024 signed 32-bit sums and sends
 Trigger alignment
 ~~~~~~~~~~~~~~~~~
 
-A trigger to the channel advances a 2-bit Gray trigger count in clk_core and queues a descriptor (pump on, first, last, step, count) in a queue of three. The count changes on the clk_core edge after the one that samples ``trig_valid`` at the channel's pins, and passes a two-flop synchronizer in the ADC domain. The first word of the trace is therefore the one whose samples are taken at the channel's pins on the first adc_clk rising edge from 21.2 to 33.7 ns after the clk_core edge that samples ``trig_valid``, or on the edge after it when the synchronizer resolves late. At the pins of ``sacc_top``, where ``trig_valid`` leaves on the edge on which ``synth_trig`` rises, that is 29.9 to 42.4 ns after that edge, or one adc_clk cycle later. The count crosses into the ADC domain and is stored with every ADC word, so the words read from the FIFO show where each trigger arrived. A trace starts at the first word whose count differs from the previous word's count and matches a queued descriptor. Descriptors queued ahead of the matching one are retired as missed traces. A changed count with no queued descriptor starts nothing. A word whose count changes while a trace is active does not end that trace; the descriptor of the new count is retired and counted in ``REFUSED_TRIGGERS``. A trigger that finds the queue full is refused as well and does not advance the count.
+A trigger to the channel advances a 2-bit Gray trigger count in clk_core and queues a descriptor (pump on, first, last, step, count) in a queue of three. The count changes on the clk_core edge after the one that samples ``trig_valid`` at the channel's pins, and passes a two-flop synchronizer in the ADC domain. The first word of the trace is therefore the one whose samples are taken at the channel's pins on the first adc_clk rising edge from 21.2 to 33.7 ns after the clk_core edge that samples ``trig_valid``, or on the edge after it when the synchronizer resolves late. At the pins of ``sacc_top``, where ``trig_valid`` leaves on the edge on which ``synth_trig`` rises, that is 29.9 to 42.4 ns after that edge, or one adc_clk cycle later. The count crosses into the ADC domain and is stored with every ADC word, so the words read from the FIFO show where each trigger arrived. A trace starts at the first word whose count differs from the previous word's count and matches a queued descriptor. Descriptors queued ahead of the matching one are retired as missed traces. A changed count with no queued descriptor starts nothing. A word whose count changes while a trace is active does not end that trace; the descriptor of the new count is retired and counted in ``REFUSED_TRIGGERS``. A trigger that finds the queue full is refused as well and does not advance the count. Since the sequencer holds each trigger until no channel reports ``chan_busy``, the queue holds at most one descriptor in ``sacc_top``, and refusals can only come from a partition driven otherwise.
 
 Accumulation
 ~~~~~~~~~~~~
 
 Within a trace, the samples are numbered n = 0, 1, 2, ... in the order that they leave the FIFO, starting with bits 13:0 of the trace's first word. Samples below ``RANGE_OFFSET`` are skipped. With B = 2 to the power ``BIN_SELECT``, sample n adds to position k = (n - ``RANGE_OFFSET``) / B, and the trace ends after position 1023, that is after sample ``RANGE_OFFSET`` + 1024 B - 1. A word dropped at a full FIFO is simply absent from the numbering.
 
-A pump-on trace adds its samples to the row and a pump-off trace subtracts them. The channel adds in contributions, each saturated to the 32-bit two's-complement range as it is added: with B = 1 each sample is a contribution, and with B of 2 or more each pair of samples n, n+1 with (n - ``RANGE_OFFSET``) even is one contribution, their 15-bit sum. Positions 0, 2, 4, ... are kept in the even bank and positions 1, 3, ... in the odd bank. The first trace of a step starts each position from zero instead of the stored sum, so a row holds only the traces of its own step. If the first trace of a step is retired, cut or refused, the next trace of that step starts from zero in its place.
+A pump-on trace adds its samples to the row and a pump-off trace subtracts them. The channel adds in contributions, each saturated to the 32-bit two's-complement range as it is added: with B = 1 each sample is a contribution, and with B of 2 or more each pair of samples n, n+1 with (n - ``RANGE_OFFSET``) even is one contribution, their 15-bit sum. Positions 0, 2, 4, ... are kept in the even bank and positions 1, 3, ... in the odd bank. The first trace of a step starts each position from zero instead of the stored sum, so a row holds only the traces of its own step. If the first trace of a step is retired, cut or refused, the next trace of that step starts from zero in its place. A later trace that an ADC reset cuts keeps the contributions it has already made, so the positions before the cut hold one trace more than the rest, and the row is counted in ``MARKED_ROWS``. A cut trace counts in ``MISSED_TRACES``.
+
+Note that the 32-bit saturation cannot be reached through the top's ports. A step has at most 255 traces, and a trace adds at most 8 x 8,192 in magnitude to a position, so a sum stays within 1.7e7. The saturation guards the sums all the same, and the 16-bit saturation at readout is reached with a small ``READOUT_SHIFT``.
 
 Rows and buffers
 ~~~~~~~~~~~~~~~~

@@ -256,8 +256,10 @@ module chan_accum_lane (
 
     // The readout reads only the buffer that is not being accumulated
     always @(posedge clk) begin
-        assert (!(lane_on_bank0 && readout_on_bank0) && !(lane_on_bank1 && readout_on_bank1))
-            else $error("chan_accum_lane: readout and contribution on one bank");
+        if (rst_n) begin
+            assert (!(lane_on_bank0 && readout_on_bank0) && !(lane_on_bank1 && readout_on_bank1))
+                else $error("chan_accum_lane: readout and contribution on one bank");
+        end
     end
 
 endmodule

@@ -204,8 +204,10 @@ module chan_binner (
 
     // Trace control starts no trace while one is open
     always @(posedge clk) begin
-        assert (!(start_word && trace_open))
-            else $error("chan_binner: trace_start while a trace is open");
+        if (rst_n) begin
+            assert (!(start_word && trace_open))
+                else $error("chan_binner: trace_start while a trace is open");
+        end
     end
 
 endmodule

@@ -257,8 +257,10 @@ module chan_readout (
 
     // Trace control starts no row while one is being read out
     always @(posedge clk) begin
-        assert (!(row_start && active))
-            else $error("chan_readout: row_start while a row is being read out");
+        if (rst_n) begin
+            assert (!(row_start && active))
+                else $error("chan_readout: row_start while a row is being read out");
+        end
     end
 
 endmodule

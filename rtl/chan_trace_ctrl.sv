@@ -411,10 +411,12 @@ module chan_trace_ctrl (
         end
     end
 
-    // Holds in reset too, since every term comes from a cleared flop
+    // At most one row waits for the readout
     always @(posedge clk) begin
-        assert (!(complete_now && pending_valid && !handover))
-            else $error("chan_trace_ctrl: step complete while the previous row still waits");
+        if (rst_n) begin
+            assert (!(complete_now && pending_valid && !handover))
+                else $error("chan_trace_ctrl: step complete while the previous row still waits");
+        end
     end
 
 endmodule

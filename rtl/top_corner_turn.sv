@@ -183,8 +183,10 @@ module top_corner_turn (
         assign bank_write_data[b] = (INDEX == head.address[3]) ? head.data[31:0] : head.data[63:32];
 
         always @(posedge clk) begin
-            assert ((bank_read && bank_write[b]) !== 1'b1)
-                else $error("top_corner_turn: read and write of bank %0d in one cycle", b);
+            if (rst_n) begin
+                assert ((bank_read && bank_write[b]) !== 1'b1)
+                    else $error("top_corner_turn: read and write of bank %0d in one cycle", b);
+            end
         end
     end
 

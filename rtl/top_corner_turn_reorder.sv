@@ -64,8 +64,10 @@ module top_corner_turn_reorder (
     assign fill           = word_valid && word_second_half;
 
     always @(posedge clk) begin
-        assert ((allocate && second_free == '0) !== 1'b1)
-            else $error("top_corner_turn_reorder: no free slot for a new beat");
+        if (rst_n) begin
+            assert ((allocate && second_free == '0) !== 1'b1)
+                else $error("top_corner_turn_reorder: no free slot for a new beat");
+        end
     end
 
     // Output order

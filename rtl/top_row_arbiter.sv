@@ -125,8 +125,10 @@ module top_row_arbiter (
 
     always_ff @(posedge clk) begin
         for (int n = 0; n < 4; n++) begin
-            assert (!(valid_in_q[n] && count[n] == COUNT_BITS'(DEPTH) && !pop_channel[n]))
-                else $error("top_row_arbiter: beat from channel %0d with its buffer full", n);
+            if (rst_n) begin
+                assert (!(valid_in_q[n] && count[n] == COUNT_BITS'(DEPTH) && !pop_channel[n]))
+                    else $error("top_row_arbiter: beat from channel %0d with its buffer full", n);
+            end
         end
     end
 

@@ -18,6 +18,11 @@ sdc = ["constraints/sacc_channel.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The channel is tested where it stands, in the top's bench, which also
+# holds the corner turn's single-port SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # Channel budgets: the top's ADC window on the north pins, and 60% of the
 # core cycle outside on the south pins, which are registered on both sides.
 [[timing.port]]
