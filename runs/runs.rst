@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the placer's estimated parasitics, 5% derate and 0.26 ns setup uncertainty, as reported by the place checks after timing repair. Hold is not judged before the clock tree is built. Overflow is the global placer's routability estimate (GPL-0042, share of tiles over capacity), since no level has been globally routed yet. No level has been routed, so the DRC count does not exist yet. Area is standard-cell area, every placed cell but fill and decap, and utilization is that area over the core outside the macros (``scripts/check_floorplan.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - sacc_channel
+     - a8a80fb, ``FIFO_DEPTH`` 16
+     - synthesis
+     - 8,252
+     -
+     -
+     -
+     -
+     -
+     - 150,837
+     - :doc:`fifo_depth`
+   * - S2
+     - sacc_channel
+     - 57a9c08, ``FIFO_DEPTH`` 32
+     - synthesis
+     - 10,205
+     -
+     -
+     -
+     -
+     -
+     - 188,266
+     - :doc:`fifo_depth`
+   * - P1
+     - sacc_channel
+     - uncommitted RTL before a8a80fb, stock sizing
+     - placement
+     - not kept
+     - -5.97
+     - not kept
+     - not judged
+     - not kept
+     - not routed
+     - not kept
+     - :doc:`channel_sizing`
+   * - P2
+     - sacc_channel
+     - 57a9c08
+     - placement and repair
+     - 12,293
+     - +0.125
+     - 0
+     - not judged
+     - 46.4%
+     - not routed
+     - 235,384 (50.5%)
+     - :doc:`channel_sizing`
+   * - P3
+     - sacc_top
+     - a8a80fb with ``FIFO_DEPTH`` 32, uncommitted
+     - placement and repair
+     - 22,061
+     - -0.057
+     - -0.069
+     - not judged
+     - not kept
+     - not routed
+     - 444,597 (47.2%)
+     - :doc:`top_tied_bits`
+   * - P4
+     - sacc_top
+     - 57a9c08
+     - placement and repair
+     - 22,126
+     - -0.032
+     - -0.069
+     - not judged
+     - 67.4%
+     - not routed
+     - 445,203
+     - :doc:`top_tied_bits`
+
+Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
