@@ -21,7 +21,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - Trigger marks matched to descriptors by order. One lost mark (a reset pulse in the crossing, a word dropped at a full FIFO) or one extra mark shifts every later trace onto its neighbour's descriptor.
      - high
      - A 2-bit Gray trigger count rides in every FIFO word and descriptors are matched by count. Skipped counts are retired, a new count inside an active trace is refused, and the sequencer waits for ``chan_busy`` to fall before a trigger.
-     - ``+test=adc_reset``: a minimum-length ADC reset placed in each cycle of the trigger crossing. ``+test=registers``: a trigger interval shorter than the trace.
+     - ``+test=crossing``: a minimum-length ADC reset moved one ADC cycle a step across the trigger crossing, then a trigger interval shorter than the trace with ``INTERVAL_ERRORS`` counted and the rows exact.
    * - DR-3
      - Reset synchronizers are scan flops, so a shifted 0 resets a whole domain in shift mode.
      - high
@@ -41,12 +41,12 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - ``cfg_rst_n`` cleared the held address and data while clk_core was taking them, so a wrong register could be written. ``core_rst_n`` could corrupt read data in the same way.
      - medium
      - Held words have no reset and are copied in the first cycle that the synchronizer shows the request or acknowledge. A request taken before a cfg reset completes but is not acknowledged.
-     - ``+test=resets``: each of the two resets asserted in every core cycle of a write and of a read.
+     - ``+test=cfg_reset``: each of the two resets asserted in each of 24 core cycles of a write and of a read.
    * - DR-7
      - Spectra left in position pairs, interleaved beat by beat, so each spectrum spread over 31 cycles.
      - medium
      - A 16-beat reorder buffer sends each position's 16 beats consecutively.
-     - ``+test=spectra``: every spectrum's beats consecutive; the ``spectrum_cycles`` figure.
+     - Every run checks that each spectrum's 16 beats are consecutive; ``+test=tiles`` gives the ``spectrum_cycles`` figure.
    * - DR-8
      - The throughput run with fast ADC clocks either lost trigger marks in dropped words or, without traces, measured only the FIFO.
      - medium
@@ -56,7 +56,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - Holding ``tile_ready`` low until the pair swap left idle cycles on the spectrum stream at each tile boundary (16.016 cycles a spectrum over four tiles).
      - medium
      - The swap takes no cycle from either stream: a short write-side skid takes the next tile's first beats during the last reads.
-     - ``+test=spectra``: ``spectrum_cycles`` at most 16.0 over four back-to-back tiles.
+     - ``+test=tiles``: ``spectrum_cycles`` 16.0 over five back-to-back tiles; ``+test=workload`` runs 190 tiles back to back.
    * - DR-10
      - In shift mode the test clock reached the cfg root near the west pin and the ADC roots deep in each partition, about 3.3 ns of skew block-wide.
      - medium
@@ -66,7 +66,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - The plan's utilization is not the sign-off command's ``utilisation_pct``, which counts the macros (about 78% for a partition at 52%).
      - medium
      - Utilization is defined as standard-cell area over the core outside the macros, and measured by the project's own script.
-     - ``scripts/check_floorplan.py`` in CI on the placed channel.
+     - ``scripts/check_floorplan.py`` in CI on the placed channel, and its bad case in ``tests/cases/floorplan``.
    * - DR-12
      - SRAM input hold was quoted at slews no tree gives; at 0.1 to 0.2 ns clock slew each input needs about 0.7 ns of padding at the slow corner.
      - medium
@@ -76,7 +76,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - At bin 8 the last trace of a step lasts 51 us. All four ``chan_free`` are high, so the sequencer retuned the synthesizer during the last trace, and part of every row was summed at the wrong frequency.
      - high
      - ``chan_busy`` is high from the trigger's arrival until its trace ends or is retired, and the sequencer raises ``synth_req`` only when no channel is busy, reading the levels from 8 cycles after the latest trigger.
-     - ``+test=workload``: the bench fails if ``synth_req`` rises while any trace is being recorded; its ADC data depends on ``synth_step``.
+     - Every run fails if the synthesizer is retuned while any trace is being recorded, since the bench's ADC data depends on ``synth_step``.
    * - R-2
      - Both sides of the partition's row port are registered, so a valid/ready stop either lost the beats already on the wire or took one beat twice. The register bus had the same problem.
      - high

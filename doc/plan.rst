@@ -18,12 +18,12 @@ The block is built in IHP SG13G2 with the kit's SRAMs and runs at 115 MHz (clk_c
      - ``sacc_channel``
      - ``u_chan0`` to ``u_chan3``
      - four two-port 512x32
-     - 12,000 each
+     - 10,200 each (12,000 first planned)
    * - top
      - ``sacc_top``
      - the block
      - four single-port 512x32
-     - 15,000
+     - 17,000 (15,000 first planned)
 
 The channel is instantiated without parameter overrides and placed in R0 from the same LEF, GDS and Liberty views, so it does not know its own number. The row arbiter adds the channel tag.
 
@@ -100,12 +100,12 @@ The capture unit writes one word every ADC cycle, laid out as ``{count[1:0], ovr
 
 The FIFO stores ``FIFO_DEPTH`` words in flops, with one ``clock_gate`` per entry on the write clock. Both pointers are Gray coded and cross through ``bit_synchronizer`` chains. The read side has no ready input. It hands over one word in every cycle in which it holds one, and ``chan_trace_ctrl`` takes it. Dropped words are counted on the write side in a Gray-coded counter that crosses to clk_core and feeds ``DROPPED_WORDS``.
 
-Since clk_core drains words faster than the ADC writes them, the FIFO only holds the words in flight through the two pointer crossings. A written word is seen by the read side within three core cycles (26 ns), and the read of it is seen by the write side within three ADC cycles (37.5 ns). With one read cycle that is about 72 ns, so the write side sees at most about six words. Eight entries is therefore the least that never drops a word at the rated clocks. We plan 16, which leaves a wide margin over that round trip. ``FIFO_DEPTH`` is the channel's main area lever and may be set to 8, 16 or 32 after the first synthesis. It must be a power of two for the Gray pointers. Each entry costs about 2,600 um2 (32 scan flops of 63.5 um2, the entry's clock gate and its part of the read multiplexer), so 16 entries take about 42,000 um2 and going to 8 frees about 21,000 um2, which is 4.5 points of channel utilization (estimate).
+Since clk_core drains words faster than the ADC writes them, the FIFO only holds the words in flight through the two pointer crossings. A written word is seen by the read side within three core cycles (26 ns), and the read of it is seen by the write side within three ADC cycles (37.5 ns). With one read cycle that is about 72 ns, so the write side sees at most about six words. Eight entries is therefore the least that never drops a word at the rated clocks. ``FIFO_DEPTH`` is the channel's main area lever and may be set to 8, 16 or 32. The first plan had 16. The first synthesis gave 8,252 cells at 16 entries, against the 12,000 planned, so we set 32, which gives 10,205 cells (runs S1 and S2) and a wide margin over the crossing's round trip. It must be a power of two for the Gray pointers. Each entry costs about 2,600 um2 (32 scan flops of 63.5 um2, the entry's clock gate and its part of the read multiplexer), so 16 entries take about 42,000 um2 and going to 8 frees about 21,000 um2, which is 4.5 points of channel utilization (estimate).
 
 Trace control and binning
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace control turns the trigger port into descriptors and matches them to FIFO words by trigger count, as specified in Mbabane-SACC interface, Trigger alignment. Every word read from the FIFO goes to the binner one cycle later, split into its earlier and later sample. The first word of a trace comes with a start flag and the trace's parameters (bin select, range offset, first flag, pump state and buffer), which the binner latches. Trace control also cuts an active trace at once when the ADC domain enters reset. The binner reports when the last contribution of a trace has been sent, so that trace control can retire the descriptor and, for the last trace of a step, hand the buffer to the readout.
+Trace control turns the trigger port into descriptors and matches them to FIFO words by trigger count, as specified in Mbabane-SACC interface, Trigger alignment. Every word read from the FIFO goes to the binner one cycle later, split into its earlier and later sample. The first word of a trace comes with a start flag and the trace's parameters (bin select, range offset, first flag, pump state and buffer), which the binner latches. Trace control also cuts an active trace at once when the ADC domain enters reset. The binner's ``trace_active`` falls in the cycle in which the trace takes its last word, so that trace control can retire the descriptor and, for the last trace of a step, hand the buffer to the readout once both lanes are idle. A count change in the very next word can already start the next trace.
 
 Position k of a row is kept in lane k mod 2 at address k/2 of that lane's bank for the current buffer. The numbering of samples and positions is the one in Mbabane-SACC interface, Accumulation. For an odd range offset the binner holds one sample back, so that the samples of one bin are always added together. The lanes then see this pattern:
 
@@ -385,15 +385,15 @@ The SDC has two modes. ``func`` has clk_core, ``adc_clk0`` to ``adc_clk3`` (``ad
 Every flop is a scan flop (``sg13g2_sdfrbpq_1``, 63.5 um2, is the smallest). Chains hold one clock domain each, so no shift path crosses domains, and are planned at 450 flops at most against the specification's 500.
 
 =======  ========  ======  =====================  ===============  =====================
-level    domain    chains  scan ports             capacity at 450  flops (upper bound)
+level    domain    chains  scan ports             capacity at 450  flops (stitched)         
 =======  ========  ======  =====================  ===============  =====================
-channel  adc_clk   3       0 to 2 of the channel  1,350            about 580
-channel  clk_core  3       3 to 5 of the channel  1,350            about 1,310
-top      clk_core  9       24 to 32               4,050            about 4,430
-top      cfg_clk   1       33                     450              under 150
+channel  adc_clk   3       0 to 2 of the channel  1,350            1,093 (370, 361, 362)
+channel  clk_core  3       3 to 5 of the channel  1,350            1,266 (429, 419, 418)
+top      clk_core  9       24 to 32               4,050            about 4,480 (497 to 499)
+top      cfg_clk   1       33                     450              90
 =======  ========  ======  =====================  ===============  =====================
 
-At the top level the ports of ``u_chanN`` are scan ports 6N to 6N+5. The flop figures are the register bits of the elaborated RTL, before synthesis removes constant and duplicate registers, so they are upper bounds (estimate). In the ADC domain 512 of them are FIFO storage. The top's clk_core bits, most of them in the corner turn's reorder buffer and the row arbiter's buffers, may pass the capacity of nine chains at 450, though not the specification's 500. The first synthesis counts the flops of each domain, and the chain lengths are recorded with that run.
+At the top level the ports of ``u_chanN`` are scan ports 6N to 6N+5. The flop counts are those of the stitched chains after placement (runs P2 and P4). In the ADC domain 1,024 of them are FIFO storage. The top's clk_core chains, most of whose flops are in the corner turn's reorder buffer and the row arbiter's buffers, are at 497 to 499 flops. That passes the planned 450 but stays within the specification's 500, with no room for more top registers on these nine chains.
 
 Floorplan
 ---------
@@ -546,10 +546,10 @@ Sizes
 ==============  =============  ==============================
 item            planned        bound
 ==============  =============  ==============================
-channel cells   about 12,000   24,000 in the sign-off limits
-top cells       about 15,000   30,000 in the sign-off limits
-block cells     about 63,000
-``FIFO_DEPTH``  16             8 to 32
+channel cells   about 10,200   24,000 in the sign-off limits
+top cells       about 17,000   30,000 in the sign-off limits
+block cells     about 58,000
+``FIFO_DEPTH``  32             8 to 32
 ==============  =============  ==============================
 
-The cell counts are estimates. The first synthesis will correct them, and the count will be recorded with that run together with the chosen ``FIFO_DEPTH``.
+The planned counts are those of the first synthesis (runs S2 and P4 in the run table), without buffers and ties: 10,205 cells for the channel with 32 FIFO entries, and 17,054 for the top. The channel stays below the first estimate of 12,000 at the largest allowed FIFO depth, and the top is above its 15,000 because of the row arbiter's four-beat buffer for each channel and the corner turn's 20-slot reorder buffer, both of which the streams need. The placed counts after timing repair are about 20% higher (12,293 and 22,126).

@@ -105,6 +105,7 @@ FLOORPLAN_CASE = $(PROJECT_DIR)/tests/cases/floorplan
 
 .PHONY: test-floorplan-check
 test-floorplan-check:
+	@mkdir -p $(FLOW_BUILD)
 	@status=0; openroad -python -no_splash $(PROJECT_DIR)/scripts/check_floorplan.py sacc_channel \
 	    $(FLOORPLAN_CASE)/config.mk --def $(FLOORPLAN_CASE)/bad_channel.def \
 	    --lef $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \

@@ -41,10 +41,15 @@ def trace_length(offset, bin_select):
 
 # Accumulation
 
-def contributions(samples, offset, bin_select):
-    """Yield (position, value) in the order that the channel adds them."""
+def contributions(samples, offset, bin_select, kept=None):
+    """Yield (position, value) in the order that the channel adds them.
+
+    A trace cut by an ADC reset has only its first 'kept' samples, and a pair split by the cut is not added.
+    """
     size = 1 << bin_select
     end = trace_length(offset, bin_select)
+    if kept is not None:
+        end = min(end, kept if size == 1 else kept - 1)
     n = offset
     while n < end:
         position = (n - offset) // size
@@ -56,10 +61,10 @@ def contributions(samples, offset, bin_select):
             n += 2
 
 
-def accumulate(row, samples, offset, bin_select, pump_on, first):
+def accumulate(row, samples, offset, bin_select, pump_on, first, kept=None):
     row = list(row)
     started = [False] * POSITIONS
-    for position, value in contributions(samples, offset, bin_select):
+    for position, value in contributions(samples, offset, bin_select, kept):
         old = row[position]
         if first and not started[position]:
             old = 0
@@ -70,11 +75,27 @@ def accumulate(row, samples, offset, bin_select, pump_on, first):
 
 
 def step_row(traces, offset, bin_select):
-    """traces: list of sample lists of the traces that completed, in order."""
+    """traces: sample lists of every trace of the step, all complete, in order."""
+    return step_row_traces([(number, samples, None) for number, samples in enumerate(traces)], offset, bin_select)
+
+
+def step_row_traces(traces, offset, bin_select):
+    """Row of one step from the traces that started.
+
+    traces holds (number, samples, kept) in order: number is the trace's place in the step, which sets
+    its pump state, and kept is None for a complete trace or the samples taken before an ADC reset cut
+    it. Missed and refused traces are left out. A cut trace keeps its contributions only when an earlier
+    trace of the step completed; otherwise the next trace starts from zero in its place, and a row with
+    no complete trace is zero.
+    """
     row = [0] * POSITIONS
-    for number, samples in enumerate(traces):
-        row = accumulate(row, samples, offset, bin_select,
-                         pump_on=(number % 2 == 0), first=(number == 0))
+    any_complete = False
+    for number, samples, kept in traces:
+        if kept is not None and not any_complete:
+            continue
+        row = accumulate(row, samples, offset, bin_select, pump_on=(number % 2 == 0),
+                         first=not any_complete, kept=kept)
+        any_complete = any_complete or kept is None
     return row
 
 

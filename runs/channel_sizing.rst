@@ -1,5 +1,5 @@
 Channel placement timing (P1, P2)
-================================
+=================================
 
 The first placement of the full channel (P1) missed the 8.695 ns period by 5.97 ns at the slow corner. Two causes were found in the flow settings, not in the RTL. The platform's default limited the resizer to swaps of cells of the same width, so long nets kept their smallest drivers. Timing repair also ran only before placement, so the placed wires were never repaired. The logs of P1 were not kept, so its report lines are not reproduced here.
 

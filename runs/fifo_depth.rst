@@ -1,5 +1,5 @@
 FIFO depth from the first channel synthesis (S1, S2)
-===================================================
+====================================================
 
 The plan sized the channel at about 12,000 cells with a 16-entry sample FIFO, and allowed 8 to 32 entries after trial synthesis. The first synthesis of the full channel (S1, ``make synth-channel``) came out well below that:
 

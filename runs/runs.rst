@@ -29,7 +29,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      -
      -
      - 150,837
-     - :doc:`fifo_depth`
+     - FIFO depth from the first channel synthesis
    * - S2
      - sacc_channel
      - 57a9c08, ``FIFO_DEPTH`` 32
@@ -41,7 +41,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      -
      -
      - 188,266
-     - :doc:`fifo_depth`
+     - FIFO depth from the first channel synthesis
    * - P1
      - sacc_channel
      - uncommitted RTL before a8a80fb, stock sizing
@@ -53,7 +53,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - not kept
      - not routed
      - not kept
-     - :doc:`channel_sizing`
+     - Channel placement timing
    * - P2
      - sacc_channel
      - 57a9c08
@@ -65,7 +65,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - 46.4%
      - not routed
      - 235,384 (50.5%)
-     - :doc:`channel_sizing`
+     - Channel placement timing
    * - P3
      - sacc_top
      - a8a80fb with ``FIFO_DEPTH`` 32, uncommitted
@@ -77,7 +77,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - not kept
      - not routed
      - 444,597 (47.2%)
-     - :doc:`top_tied_bits`
+     - Top placement and the channel's tied-off pins
    * - P4
      - sacc_top
      - 57a9c08
@@ -89,6 +89,6 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - 67.4%
      - not routed
      - 445,203
-     - :doc:`top_tied_bits`
+     - Top placement and the channel's tied-off pins
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

@@ -1,5 +1,5 @@
 Top placement and the channel's tied-off pins (P3, P4)
-=====================================================
+======================================================
 
 The first top placement (P3) met timing within the issue's bound (WNS -0.057 ns at the slow corner), but its functional place check reported unconstrained endpoints: the 48 top flops that captured ``csr_rdata[31:22]`` and ``row_pos[1:0]`` of each channel. The channel drives those pins with constants (its widest register has 22 bits, and a row beat starts at a multiple of 4), so its timing view has no arc to them.
 

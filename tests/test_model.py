@@ -36,6 +36,34 @@ def test_pump_off_subtracts_and_overwrite():
     assert row == [3] * model.POSITIONS
 
 
+def test_missed_trace_keeps_pump_order():
+    # trace 1 (pump off) missed: trace 2 still adds
+    row = model.step_row_traces([(0, [5] * 1024, None), (2, [2] * 1024, None)], 0, 0)
+    assert row == [7] * model.POSITIONS
+
+
+def test_cut_later_trace_keeps_its_part():
+    # trace 1 cut after 100 samples: positions before the cut hold one trace more
+    row = model.step_row_traces([(0, [5] * 1024, None), (1, [2] * 1024, 100)], 0, 0)
+    assert row[:100] == [3] * 100
+    assert row[100:] == [5] * (model.POSITIONS - 100)
+
+
+def test_cut_pair_not_added():
+    # bin 2, offset 1: the pair of samples 99 and 100 is split by a cut after 100 samples
+    samples = [1] * 4096
+    row = model.step_row_traces([(0, samples, None), (1, samples, 100)], 1, 1)
+    assert row[:49] == [0] * 49
+    assert row[49:] == [2] * (model.POSITIONS - 49)
+
+
+def test_cut_first_trace_gives_way():
+    # a cut first trace leaves nothing behind: the next trace starts from zero
+    row = model.step_row_traces([(0, [9] * 1024, 300), (1, [4] * 1024, None)], 0, 0)
+    assert row == [-4] * model.POSITIONS
+    assert model.step_row_traces([(0, [9] * 1024, 300)], 0, 0) == [0] * model.POSITIONS
+
+
 def test_readout_rounding_and_saturation():
     assert model.readout_value(5, 1) == 3
     assert model.readout_value(-5, 1) == -2

@@ -1,4 +1,4 @@
-# Pin helpers for both levels
+# Pin placement procedures for both levels
 
 # Port names that match a pattern, buses in ascending bit order.
 proc ports_like {pattern} {
