@@ -1,0 +1,96 @@
+Verification
+============
+
+The top-level testbench (``tb/``, top module ``sacc_tb``) is self-checking and was written from Mbabane-SACC interface and the plan, not from the RTL. It drives all four ADC ports, the register port, the synthesizer handshake and the three streams, and checks every row, spectrum and register read against its own scoreboard and the Python reference model (``model/sacc_model.py``). The model also generates the directed cases in ``tests/cases/``, and ``tests/test_model.py`` regenerates them and compares them with the committed files. The channel is tested where it stands, inside the top's bench.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs, and all twelve together take about 30 s of simulation (``rtl_simulation_s`` 31.7 at the top in the sign-off command's bench check, commit 3a9d0cf).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it does
+   * - ``+test=workload``
+     - a full 64-step sweep with two traces a step in all four channels and 190 tiles back to back at the real clock periods; every row and spectrum checked; the activity for power
+   * - ``+test=tiles``
+     - five directed tiles back to back with ``spec_ready`` high; prints ``FIGURE spectrum_cycles``
+   * - ``+test=bins``
+     - bins 1, 2, 4 and 8 at odd range offsets, steps of one, two and three traces, pump-on and pump-off, first traces at bins 4 and 8; rows equal to the model's directed cases
+   * - ``+test=saturation``
+     - 16-bit saturation both ways with ``READOUT_SHIFT`` from 0 to 31
+   * - ``+test=backpressure``
+     - random ``row_ready`` and ``spec_ready`` and gaps in ``tile_valid``; no beat lost or repeated
+   * - ``+test=overflow``
+     - ADC clocks at 8 ns with traces running; the sums are decoded against the words that each trace took; prints ``FIGURE channel_samples_per_cycle``
+   * - ``+test=resets +seed=1``, ``+seed=2``
+     - each reset alone in mid-traffic at its minimum length, all resets together from a seeded random start, and an access in the first cycle after each reset ends
+   * - ``+test=adc_reset``
+     - an ADC reset held across two steps in mid-sweep, a first trace cut by an ADC reset, a later trace cut, and a trigger just after an ADC reset
+   * - ``+test=crossing``
+     - a minimum-length ADC reset moved one ADC cycle a step across the trigger crossing, then a trigger interval shorter than the trace
+   * - ``+test=cfg_reset``
+     - ``cfg_rst_n`` and ``core_rst_n`` in each of 24 core cycles of a register write and of a read
+   * - ``+test=registers``
+     - the register map, reset values, unmapped addresses, write-to-clear counters, the sequencer's holdoff before a new step, and a test-mode phase in which clk_core clocks every domain with the ADC clocks and cfg_clk stopped
+
+Checks in every run: the stream rules on all three streams, each spectrum's 16 beats consecutive, no synthesizer retune while any trace is being recorded (the ADC model's data depends on ``synth_step``), and a trace start within the two ADC edges that Mbabane-SACC interface, Trigger alignment allows. The RTL's assertions (no read and write of one two-port SRAM address in a cycle, no lane contribution on the bank that the readout reads, one row waiting at most, no read and write of one corner-turn bank in a cycle, a free reorder slot for every beat, room in the row arbiter for every beat) are active in every run. All runs also pass from an all-ones and from a random start state.
+
+Figures
+-------
+
+=================================  ======  ==============  ===========================
+figure                             value   limit           run
+=================================  ======  ==============  ===========================
+``channel_samples_per_cycle``      2.0     at least 2.0    ``+test=overflow``
+``spectrum_cycles``                16.0    at most 16.0    ``+test=tiles``
+=================================  ======  ==============  ===========================
+
+The samples figure counts ``DROPPED_WORDS`` only with the ADC clocks stopped and the FIFO drained, over two windows that start and end at the same clk_core phase, and takes the difference of the windows, over which the FIFO stays full. That leaves no error at the window's edges.
+
+Mutants
+-------
+
+The sign-off command's mutant check (commit 3a9d0cf, ``build/ci/signoff_*`` in CI) catches 26 of 30 mutants at the top (86.7%, at least 85% required) and 19 of 20 in control logic, and 29 of 30 in the channel with 20 of 20 in control logic. The survivors and why no test at the ports reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - level
+     - survivor
+     - reason
+   * - top
+     - clear of ``REFUSED_TRIGGERS`` decoded on register 0x04
+     - the counter cannot count at the top, since the queue holds at most one descriptor; the bench checks that it reads 0
+   * - top
+     - descriptor queue append slot
+     - matters only with two or more descriptors queued, which the sequencer never allows
+   * - top
+     - the 32-bit overflow term of the accumulate loop
+     - a sum stays within about 1.7e7 (255 traces of at most 8 x 8,192), far from 2^31
+   * - top
+     - ``row_start`` of a channel's trace control never reset
+     - clk_core runs through every reset and the register reloads a cleared value on the first edge, so no start state within the reset rules shows it
+   * - top, control
+     - a channel's register-bus ``request`` flop never reset
+     - the same as the previous row
+   * - channel
+     - the ADC start-up count compared against 2 instead of 3
+     - moves the first word after an ADC reset by about one ADC cycle, which the specification does not fix to the cycle
+
+Known weaknesses
+----------------
+
+- The strict round-robin order of row segments is not checked, only that each segment is eight beats of one channel aligned to 32 positions, because which channels have a segment ready is not visible at the pins.
+- Under FIFO overflow only bins 1 and 2 with offset 0 and pump-on traces are checked.
+- A register write performed twice inside the block cannot be seen at the ports. The bench checks one acknowledge per request and the outcomes of Mbabane-SACC interface, Resets.
+- The point where an ADC reset cuts a later trace is searched over 40 words, since the specification gives no exact figure, and ``MISSED_TRACES`` is checked as a range where a reset starts or ends near a trace.
+- The test-mode phase uses a fixed ADC word for each channel, so it shows the clock and reset paths but not word-by-word alignment in test mode.
+- The synthesizer acknowledge delay is fixed in each run.
+- The 32-bit saturation is exercised only by the model's own tests, since no run can reach it.
+
+Not run yet: gate-level simulation of the synthesized and final netlists, coverage, the scan shift simulation and the four-state simulation.

@@ -19,6 +19,7 @@ Figures are from the runs in `runs/runs.rst`, at placement with estimated parasi
 | scan chain length | at most 500 flops | channel 361 to 429, top 497 to 499 | P2, P4 at 57a9c08 |
 | channel throughput | at least 2.0 samples per core cycle | 2.0 | bench `+test=overflow` at 99bd675 |
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | bench `+test=tiles` at 99bd675 |
+| mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95%, channel 96.7% and 100% | sign-off mutant check at 3a9d0cf |
 | hold, both modes and corners | no violation | open | |
 | clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | open | |
 | adc_clk insertion, skew | 2.7 ns, 0.5 ns | open | |
@@ -55,11 +56,10 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 
 ## Status
 
-Closed: the full-size RTL, the interface specification, the reference model, a twelve-run testbench that passes on the RTL of both levels, the constraints for both modes, and placement of both levels on the planned floorplans at 115 MHz.
+Closed: the full-size RTL, the interface specification, the reference model, a twelve-run testbench that passes on the RTL of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), the constraints for both modes, and placement of both levels on the planned floorplans at 115 MHz.
 
 Open:
 
-- The top's mutant score is 24 of 30 caught against 26 required (the channel's is 29 of 30). Four survivors sit in logic that the top's ports cannot reach (the 32-bit saturation, a descriptor queue deeper than one, a refused-trigger counter, and the sequencer's settle margin).
 - The top's shift-mode place check fails on the partitions' pins, because the channel has only a functional timing view so far.
 - Clock trees, routing, GDS, the full sign-off run, scan shift simulation, the four-state simulation, flat timing and the project's own measurement scripts.
 - The placer's routability estimate is high at the top (67% of tiles over) and has to be judged at global routing.
