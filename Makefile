@@ -11,6 +11,8 @@ SIGNOFF_CORES ?= 4
 LEVELS := sacc_channel sacc_top
 
 include flow/flow.mk
+-include flow/top_route.mk
+include scripts/checks/checks.mk
 
 .PHONY: ci bench model-test place early floorplan-bad-input
 

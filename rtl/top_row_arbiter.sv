@@ -76,24 +76,20 @@ module top_row_arbiter (
     end
 
     // buffer state and credits
-    always_comb begin
-        for (int n = 0; n < 4; n++) begin
-            not_empty[n] = count[n] != '0;
-            head[n] = buffer[n][read_ptr[n]];
-            in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(credit_history[n][2]);
-            reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]);
-        end
-    end
+    for (genvar n = 0; n < 4; n++) begin : g_channel
+        assign not_empty[n] = count[n] != '0;
+        assign head[n] = buffer[n][read_ptr[n]];
+        assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(credit_history[n][2]);
+        assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_ptr <= '0;
-            read_ptr <= '0;
-            count <= '0;
-            credit_history <= '0;
-            chan_row_ready <= '0;
-        end else begin
-            for (int n = 0; n < 4; n++) begin
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                write_ptr[n] <= '0;
+                read_ptr[n] <= '0;
+                count[n] <= '0;
+                credit_history[n] <= '0;
+                chan_row_ready[n] <= 1'b0;
+            end else begin
                 if (valid_in_q[n]) begin
                     write_ptr[n] <= write_ptr[n] == LAST_ENTRY ? '0 : write_ptr[n] + 1'b1;
                 end
@@ -109,16 +105,12 @@ module top_row_arbiter (
                 chan_row_ready[n] <= reserved[n] < (COUNT_BITS+1)'(DEPTH);
             end
         end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            buffer <= '0;
-        end else begin
-            for (int n = 0; n < 4; n++) begin
-                if (valid_in_q[n]) begin
-                    buffer[n][write_ptr[n]] <= beat_in_q[n];
-                end
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                buffer[n] <= '0;
+            end else if (valid_in_q[n]) begin
+                buffer[n][write_ptr[n]] <= beat_in_q[n];
             end
         end
     end

@@ -1,0 +1,154 @@
+# Clock arrival at every sink and slew at every clock pin, for one corner and one mode
+
+# A clock-path slew limit in the SDC is kept here as well as applied.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        foreach word $args {
+            if {[string is double -strict $word]} {
+                set value $word
+            }
+        }
+        foreach clock [lindex $args end] {
+            dict set ::clock_slew_limits [get_name $clock] $value
+        }
+    }
+    sdc_set_max_transition {*}$args
+}
+
+foreach liberty $::env(CLOCK_TREE_LIBERTY) {
+    read_liberty $liberty
+}
+
+if {[info exists ::env(CLOCK_TREE_ODB)]} {
+    read_db $::env(CLOCK_TREE_ODB)
+} else {
+    foreach lef $::env(CLOCK_TREE_LEF) {
+        read_lef $lef
+    }
+    foreach netlist $::env(CLOCK_TREE_VERILOG) {
+        read_verilog $netlist
+    }
+    link_design $::env(CLOCK_TREE_TOP)
+}
+
+read_sdc $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics: extracted where given, else estimated from placement
+set parasitics none
+if {[info exists ::env(CLOCK_TREE_SPEF)] && [llength $::env(CLOCK_TREE_SPEF)]} {
+    foreach entry $::env(CLOCK_TREE_SPEF) {
+        lassign $entry spef instance
+        if {$instance eq ""} {
+            read_spef $spef
+        } else {
+            read_spef -path $instance $spef
+        }
+    }
+    set parasitics extracted
+} elseif {[info exists ::env(CLOCK_TREE_ODB)]} {
+    set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+    source $kit/setRC.tcl
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+        set parasitics extracted
+    } else {
+        estimate_parasitics -placement
+        set parasitics placement
+    }
+}
+puts "CLOCK_TREE parasitics $parasitics"
+
+# sinks: register and macro clock pins, by clock
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+    foreach clock [get_property $pin clocks] {
+        dict lappend sinks [get_name $clock] $pin
+    }
+}
+
+# Arrivals are late ones, with the SDC's derates, from the clock's source.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $sinks $name]} {
+        puts "CLOCK_TREE sinks $name all 0"
+        continue
+    }
+    set groups [dict create all {}]
+    foreach pin [dict get $sinks $name] {
+        set arrival [get_property $pin arrival_max_rise]
+        set pin_name [get_full_name $pin]
+        dict lappend groups all [list $arrival $pin_name]
+        if {[regexp {^(u_chan\d+)/} $pin_name -> partition]} {
+            dict lappend groups $partition [list $arrival $pin_name]
+        }
+    }
+    dict for {group arrivals} $groups {
+        set sorted [lsort -real -index 0 $arrivals]
+        lassign [lindex $sorted 0] earliest earliest_pin
+        lassign [lindex $sorted end] latest latest_pin
+        puts "CLOCK_TREE sinks $name $group [llength $sorted] $earliest $latest $earliest_pin $latest_pin"
+    }
+}
+
+# slew at every pin of the tree, from each source through the cells to the sinks
+set visited [dict create]
+set queue {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend queue $source
+    }
+}
+for {set next 0} {$next < [llength $queue]} {incr next} {
+    set pin [lindex $queue $next]
+    set pin_name [get_full_name $pin]
+    if {[dict exists $visited $pin_name]} {
+        continue
+    }
+    dict set visited $pin_name 1
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    foreach clock $clocks {
+        set name [get_name $clock]
+        set limit [expr {[dict exists $clock_slew_limits $name] ? [dict get $clock_slew_limits $name] : "none"}]
+        puts "CLOCK_TREE slew $name $pin_name $slew $limit"
+    }
+    if {[get_property $pin is_register_clock]} {
+        continue
+    }
+    if {[get_property $pin is_port]} {
+        # a port's net carries the port's name
+        foreach net [get_nets -quiet [get_name $pin]] {
+            lappend queue {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+    } elseif {[get_property $pin direction] eq "output"} {
+        foreach net [get_nets -quiet -of_objects $pin] {
+            lappend queue {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+    } else {
+        lappend queue {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    }
+}
+
+# every sink must have been reached by the walk
+set unreached 0
+dict for {name pins} $sinks {
+    foreach pin $pins {
+        incr unreached [expr {![dict exists $visited [get_full_name $pin]]}]
+    }
+}
+puts "CLOCK_TREE unreached $unreached"
+puts "CLOCK_TREE done"
