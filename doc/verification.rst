@@ -93,4 +93,14 @@ Known weaknesses
 - The synthesizer acknowledge delay is fixed in each run.
 - The 32-bit saturation is exercised only by the model's own tests, since no run can reach it.
 
-Not run yet: gate-level simulation of the synthesized and final netlists, coverage, the scan shift simulation and the four-state simulation.
+Coverage
+--------
+
+The sign-off command's coverage check on the top's bench (commit 64a98fa, ``build/signoff/cov_top``) reaches 98.8% of lines (1,026 of 1,038) and 98.5% of branches (448 of 455), against 90% for each. Coverage is not yet in CI. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS``, the removal of a second queued descriptor, ``TRACES_PER_STEP`` written as 0, and a continuous sweep restarting after its last step. The first four cannot be reached at the top's ports in a run of this length (see the mutant survivors); the last two can, and a test for each is still to be written.
+
+Other checks
+------------
+
+The project's four-state simulation (``make four-state``, Icarus) drives every input to a known value, asserts and releases each reset, and checks the nine single-bit outputs of ``sacc_top`` for X and Z in every core cycle: none in 1,153 cycles (commit 5a3df5b). The scan shift simulation (``make scan-shift``) passed an alternating pattern and its complement through every chain of the placed databases of both levels: 370, 361, 362, 429, 419 and 418 flops in the channel and 497 to 499 flops in each of the top's nine clk_core chains.
+
+Not run yet: gate-level simulation of the synthesized and final netlists, and the scan shift simulation on the routed netlists.
