@@ -293,7 +293,7 @@ The trigger inputs (``trig_valid``, ``trig_pump_on``, ``trig_first``, ``trig_las
 Resets
 ------
 
-Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; the clocks keep running through a reset. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
+Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; each clock that a reset reaches must run for at least that length before the pin rises. An ADC clock may stop while its reset pin is held low. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
 
 .. list-table::
    :header-rows: 1

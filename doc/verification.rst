@@ -35,7 +35,7 @@ Each run is one entry of the bench's plusargs, and all twelve together take abou
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` and ``core_rst_n`` in each of 24 core cycles of a register write and of a read
    * - ``+test=registers``
-     - the register map, reset values, unmapped addresses, write-to-clear counters, the sequencer's holdoff before a new step, and a test-mode phase in which clk_core clocks every domain with the ADC clocks and cfg_clk stopped
+     - the register map, reset values, unmapped addresses, write-to-clear counters, the sequencer's holdoff before a new step, a continuous sweep across step 63 with ``TRACES_PER_STEP`` at 0 while every ADC is held in reset with its clock stopped, and a test-mode phase in which clk_core clocks every domain with the ADC clocks and cfg_clk stopped
 
 Checks in every run: the stream rules on all three streams, each spectrum's 16 beats consecutive, no synthesizer retune while any trace is being recorded (the ADC model's data depends on ``synth_step``), and a trace start within the two ADC edges that Mbabane-SACC interface, Trigger alignment allows. The RTL's assertions (no read and write of one two-port SRAM address in a cycle, no lane contribution on the bank that the readout reads, one row waiting at most, no read and write of one corner-turn bank in a cycle, a free reorder slot for every beat, room in the row arbiter for every beat) are active in every run. All runs also pass from an all-ones and from a random start state.
 
@@ -96,7 +96,7 @@ Known weaknesses
 Coverage
 --------
 
-The sign-off command's coverage check on the top's bench (commit 64a98fa, ``build/signoff/cov_top``) reaches 98.8% of lines (1,026 of 1,038) and 98.5% of branches (448 of 455), against 90% for each. Coverage is not yet in CI. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS``, the removal of a second queued descriptor, ``TRACES_PER_STEP`` written as 0, and a continuous sweep restarting after its last step. The first four cannot be reached at the top's ports in a run of this length (see the mutant survivors); the last two can, and a test for each is still to be written.
+The sign-off command's coverage check on the top's bench (``build/verif3/signoff_top``, commit a4adfb6) reaches 99.1% of lines (1,021 of 1,030) and 98.9% of branches (449 of 454), against 90% for each, with 31.6 s of simulation. Coverage is not yet in CI. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS`` and the removal of a second queued descriptor. None of them can be reached at the top's ports in a run of this length (see the mutant survivors).
 
 Other checks
 ------------
