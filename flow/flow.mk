@@ -1,4 +1,5 @@
-# Physical flow through placement for both levels, on OpenROAD-flow-scripts.
+# Physical flow of both levels on OpenROAD-flow-scripts: through placement for
+# the top, to GDS and timing views for the channel.
 # Each stage reruns when the digest of its inputs changes, not their dates.
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -32,7 +33,8 @@ TOP_VERILOG ?= $(call design_files,sacc_top)
 CHANNEL_ABSTRACT = $(FLOW_BUILD)/sacc_channel/abstract
 
 # $(call level,LEVEL,SHORT,RTL,UPSTREAM,OTHER): synth-SHORT and place-SHORT for one level,
-# whose hooks are every flow script but those of the OTHER level.
+# whose hooks are every flow script but those of the OTHER level and of the
+# channel's later stages.
 # Synthesis prints its cell counts. Placement runs through timing repair, then
 # the timing checks of both modes and the floorplan check, and draws
 # build/flow/LEVEL/placed.png; it fails after all of them have run.
@@ -41,7 +43,7 @@ $(2)_WORK = $(FLOW_BUILD)/$(1)
 $(2)_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 $(2)_CONFIG = $(FLOW_DIR)/$(1)/config.mk
 $(2)_SDC = $(PROJECT_DIR)/constraints/$(1).func.sdc $(PROJECT_DIR)/constraints/$(1).shift.sdc
-$(2)_HOOKS = $$(filter-out $$(FLOW_DIR)/scripts/$(5)_%,$$(wildcard $$(FLOW_DIR)/scripts/*.tcl $$(FLOW_DIR)/scripts/*.py)) \
+$(2)_HOOKS = $$(filter-out $$(FLOW_DIR)/scripts/$(5)_% $$(CHANNEL_ROUTE_HOOKS) $$(CHANNEL_GRT_HOOKS) $$(CHANNEL_REPORT_SCRIPTS),$$(wildcard $$(FLOW_DIR)/scripts/*.tcl $$(FLOW_DIR)/scripts/*.py)) \
     $$(PROJECT_DIR)/scripts/check_floorplan.py
 $(2)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(2)_CONFIG) WORK_HOME=$$($(2)_WORK) VERILOG_FILES="$(3)"
 
@@ -83,16 +85,98 @@ endef
 $(eval $(call level,sacc_channel,channel,$(CHANNEL_VERILOG),,top))
 $(eval $(call level,sacc_top,top,$(TOP_VERILOG),$(FLOW_BUILD)/sacc_channel/abstract.done,channel))
 
+# Channel from placement to GDS. Each stage runs its timing checks in both
+# modes and keeps its figures in reports/.../STAGE_MODE.rpt.
+CHANNEL_ROUTE_HOOKS = $(FLOW_DIR)/scripts/channel_clock.tcl $(FLOW_DIR)/scripts/channel_cts.tcl \
+    $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/channel_fill.tcl
+CHANNEL_GRT_HOOKS = $(FLOW_DIR)/scripts/channel_grt.tcl $(FLOW_DIR)/scripts/channel_antennas.tcl
+CHANNEL_REPORT_SCRIPTS = $(FLOW_DIR)/scripts/stage_checks.tcl $(FLOW_DIR)/scripts/routed_image.py
+CHANNEL_REPORTS = $(channel_WORK)/reports/ihp-sg13g2/sacc_channel/base
+CHANNEL_LOGS = $(channel_WORK)/logs/ihp-sg13g2/sacc_channel/base
+
+# $(call channel_checks,DB,PARASITICS,EXTRA): stage checks of both modes,
+# the shell's status left in $$status
+define channel_checks
+	status=0; \
+	for mode in func shift; do \
+	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_checks.tcl RUN_LOG_NAME_STEM=$(basename $(1))_checks_$$mode \
+	        CHECK_MODE=$$mode CHECK_SDC=$(PROJECT_DIR)/constraints/sacc_channel.$$mode.sdc \
+	        CHECK_DB=$(1) CHECK_PARASITICS=$(2) $(3) || status=1; \
+	done
+endef
+
+$(channel_WORK)/cts.digest: $(channel_WORK)/place.done flow-always
+	$(call digest,$@,$< $(channel_CONFIG) $(channel_SDC) $(CHANNEL_ROUTE_HOOKS) $(FLOW_DIR)/scripts/strip_buffers.tcl,)
+
+$(channel_WORK)/cts.done: $(channel_WORK)/cts.digest
+	$(channel_ORFS) clean_cts
+	$(channel_ORFS) do-cts
+	$(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_channel.shift.sdc
+	@$(call channel_checks,4_cts.odb,placement); exit $$status
+	cp $< $@
+
+# Global route stops the flow on any overflow, or on setup slack that
+# detailed routing can't be expected to recover.
+$(channel_WORK)/grt.digest: $(channel_WORK)/cts.done flow-always
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/fastroute.tcl $(CHANNEL_GRT_HOOKS),)
+
+$(channel_WORK)/grt.done: $(channel_WORK)/grt.digest
+	$(channel_ORFS) clean_route
+	$(channel_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/channel_grt.tcl \
+	    POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/channel_antennas.tcl MAX_REPAIR_ANTENNAS_ITER_GRT=
+	@$(call channel_checks,5_1_grt.odb,global_routing,CHECK_SETUP_FLOOR=-0.3); \
+	grep -h "GRT-0096\|Total *[0-9]" $(CHANNEL_LOGS)/5_1_grt.log | tail -n 4; \
+	if ! grep -q "Total.*[0-9]" $(CHANNEL_LOGS)/5_1_grt.log; then echo "no overflow table in 5_1_grt.log"; status=1; fi; \
+	overflow=$$(awk '/^Total/ {value = $$NF} END {print value + 0}' $(CHANNEL_LOGS)/5_1_grt.log); \
+	if [ "$$overflow" != 0 ]; then echo "global route overflow $$overflow"; status=1; fi; \
+	exit $$status
+	cp $< $@
+
+$(channel_WORK)/route.digest: $(channel_WORK)/grt.done flow-always
+	$(call digest,$@,$<,)
+
+$(channel_WORK)/route.done: $(channel_WORK)/route.digest
+	rm -f $(channel_RESULTS)/5_2_route.odb $(channel_RESULTS)/5_3_fillcell.odb $(channel_RESULTS)/5_route.*
+	$(channel_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc SKIP_ANTENNA_REPAIR_POST_DRT=1
+	cp $< $@
+
+# Final database, extraction, GDS and a picture of the routed channel
+$(channel_WORK)/gds.digest: $(channel_WORK)/route.done flow-always
+	$(call digest,$@,$<,)
+
+$(channel_WORK)/gds.done: $(channel_WORK)/gds.digest
+	$(channel_ORFS) clean_finish
+	$(channel_ORFS) do-finish do-gds
+	@$(call channel_checks,6_final.odb,spef); \
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/routed_image.py $(channel_RESULTS)/6_final.gds $(channel_WORK)/routed.png || status=1; \
+	exit $$status
+	cp $< $@
+
+.PHONY: cts-channel route-channel gds-channel
+cts-channel: $(channel_WORK)/cts.done
+route-channel: $(channel_WORK)/route.done
+gds-channel: $(channel_WORK)/gds.done
+
 # Channel views for the top, one corner per session: with several corners
-# loaded, every view gets the slow corner's clock-to-output.
-$(FLOW_BUILD)/sacc_channel/abstract.digest: $(FLOW_BUILD)/sacc_channel/place.done flow-always
-	$(call digest,$@,$< $(FLOW_DIR)/scripts/abstract.tcl,)
+# loaded, every view gets the slow corner's clock-to-output. They come from
+# the routed channel, or with CHANNEL_VIEW_STAGE=placed from the placed one,
+# which is enough for the top's synthesis and early checks in CI.
+CHANNEL_VIEW_STAGE ?= routed
+ifeq ($(CHANNEL_VIEW_STAGE),placed)
+  CHANNEL_VIEW_SOURCE = $(FLOW_BUILD)/sacc_channel/place.done
+else
+  CHANNEL_VIEW_SOURCE = $(FLOW_BUILD)/sacc_channel/gds.done
+endif
+
+$(FLOW_BUILD)/sacc_channel/abstract.digest: $(CHANNEL_VIEW_SOURCE) flow-always
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/abstract.tcl,$(CHANNEL_VIEW_STAGE))
 
 $(FLOW_BUILD)/sacc_channel/abstract.done: $(FLOW_BUILD)/sacc_channel/abstract.digest
 	rm -rf $(CHANNEL_ABSTRACT)
 	for corner in slow typ fast; do \
 	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT) || exit 1; \
+	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT) CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) || exit 1; \
 	done
 	cp $< $@
 

@@ -61,3 +61,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# The widest channel register has 22 bits, and a row beat starts at a
+# multiple of four positions, so these outputs are tied low by design.
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[22]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]",
+         "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]",
+         "row_pos[0]", "row_pos[1]"]
+reason = "the widest channel register has 22 bits and a row beat starts at a multiple of four positions"
+
+# The widest writable channel register (RANGE_OFFSET) has 16 bits.
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+         "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+         "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no writable channel register is wider than RANGE_OFFSET's 16 bits"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trace_ctrl.trigger_count"]
+reason = "2-bit Gray trigger count from clk_core, one synchronizer a bit in adc_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.write_pointer[5]", "u_sample_fifo.read_gray"]
+reason = "FIFO Gray pointers; synthesis merged each pointer's top bit with the equal bit of its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.drop_gray", "u_sample_fifo.drop_count[3]"]
+reason = "Gray count of dropped words into clk_core; its top bit is merged with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.g_entry[*].entry_word"]
+to = ["u_sample_fifo.read_word"]
+reason = "FIFO words are read only once the synchronized write pointer shows them"
+
+# Shift holds both reset pins inactive by case analysis, so it has no reset
+# crossing of its own to list.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"

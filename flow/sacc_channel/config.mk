@@ -69,12 +69,42 @@ override export MATCH_CELL_FOOTPRINT = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
+# Repair keeps the strip buffers, without which a net runs over the SRAMs.
+export SKIP_BUFFER_REMOVAL = 1
 
 # scan chains: clock root and its scan port numbers
 export SCAN_CHAINS = adc_clk {0 1 2} clk_core {3 4 5}
 # Chains are planned at 450 flops against the specification's 500.
 export SCAN_PLANNED_LENGTH = 450
 export SCAN_MAX_LENGTH = 500
+
+# clock tree
+# IHP's Liberty fanout limit of 8 holds on the tree as well, so clusters stay
+# at 8 sinks and the trunk from each pin is rebuffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# buf_16 took a sixth of the north band's free area in the first tree
+export CTS_BUF_LIST = sg13g2_buf_8
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/channel_clock.tcl
+# repeater heights of the ADC clock mux's test branch up the west strip, in um
+export ADC_TEST_CLOCK_TAPS = 100 400 700 1000 1240
+# Port budgets count from the built tree, so timing is repaired in the hook
+# once the constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/channel_cts.tcl
+# Setup is repaired 0.1 ns past zero after the tree, since routing costs
+# some of it, but not at placement, where the area is still judged.
+export CTS_SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+# report_checks from test_mode, which selects the ADC clock ahead of its
+# reference pin, does not end once the tree is built.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/channel_fill.tcl
+# Decap cells break M1.b next to some cells, so gaps get plain fill.
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
