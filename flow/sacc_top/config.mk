@@ -18,8 +18,9 @@ endif
 export SDC_FILE = $(PROJECT_DIR)/constraints/sacc_top.func.sdc
 export PROJECT_SDC = $(SDC_FILE)
 
-# macros: the channel's placed views and the corner turn's SRAMs
-CHANNEL_VIEWS = $(PROJECT_DIR)/build/flow/sacc_channel/abstract
+# macros: the channel's placed views and the corner turn's SRAMs; a copy
+# of the views may be named on the command line
+CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/flow/sacc_channel/abstract
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/sacc_channel.lef $(SRAM_DIR)/lef/$(SRAM).lef
@@ -54,7 +55,7 @@ export DIE_AREA = 0 0 3400 1700
 export CORE_AREA = 15.36 11.34 3385.44 1678.32
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
@@ -72,6 +73,13 @@ export PARTITION_NORTH_GAP = 20
 export SRAM_GAP = 30
 export MACRO_KEEPOUT = 4
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+# Channels between partitions are closed to cells but for a pocket at their
+# north end, which takes the ADC port buffers.
+export CHANNEL_POCKET = 60
+# During global placement the row arbiter's output registers stand in eight
+# columns above the row_ pins, over a band left for the port buffers.
+export PORT_BAND = 30
+export ANCHOR_COLUMNS = 8
 
 # placement
 # Sizing may change a cell's width; the kit's default allows only same-footprint swaps.
@@ -79,7 +87,8 @@ override export MATCH_CELL_FOOTPRINT = 0
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 
@@ -88,3 +97,27 @@ export SCAN_CHAINS = clk_core {24 25 26 27 28 29 30 31 32} cfg_clk {33}
 # Chains are planned at 450 flops against the specification's 500.
 export SCAN_PLANNED_LENGTH = 450
 export SCAN_MAX_LENGTH = 500
+
+# clock tree
+# A scripted trunk and H carry clk_core to the partitions and to taps for
+# the top's own registers and clock gates under each partition. The tree
+# builder works only below the taps, the clock gates and the cfg_clk mux.
+# IHP's Liberty fanout limit of 8 holds on the tree as well.
+export TRUNK_BUFFER = sg13g2_buf_16
+export TAP_BUFFER = sg13g2_buf_16
+export TRUNK_SPACING = 250
+export TRUNK_BELOW_PARTITIONS = 40
+export TRUNK_EDGE_OFFSET = 10
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_8
+# Leaves are balanced to 50 ps at the slow corner after the tree. Port
+# budgets count from the built tree, so timing is repaired in the hook once
+# the constraints have been read again.
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05

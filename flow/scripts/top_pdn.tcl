@@ -26,7 +26,9 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells sacc_channel
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAMs
+# Their Metal5 straps stand 20 um apart, since Metal5 is the only horizontal
+# layer over the SRAM row, and the row carries the corner turn's buses east.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 40.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,16 @@
+# Clock cells and macros alone, written as a DEF for the tree's picture
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {!$clock} {
+        odb::dbInst_destroy $inst
+    }
+}
+write_def $::env(VIEW_DEF)

@@ -1,0 +1,78 @@
+# Top from the placed database through clock tree and global route, and
+# detailed routing on request. Included after flow/flow.mk, whose top_*
+# variables it uses. Each stage runs the top's stage checks in both modes
+# and keeps their figures in reports/.../STAGE_MODE.rpt.
+#
+# The clock tree starts from the placed database as it stands, since the
+# top's placement checks still fail in shift (the partition has only a
+# functional view). TOP_ROUTE_WORK runs the stages in another folder.
+
+TOP_ROUTE_WORK ?= $(top_WORK)
+TOP_ROUTE_CORES ?= 4
+TOP_ROUTE_VIEWS = $(or $(CHANNEL_VIEWS),$(CHANNEL_ABSTRACT))
+TOP_ROUTE_RESULTS = $(TOP_ROUTE_WORK)/results/ihp-sg13g2/sacc_top/base
+TOP_ROUTE_LOGS = $(TOP_ROUTE_WORK)/logs/ihp-sg13g2/sacc_top/base
+TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DESIGN_CONFIG=$(top_CONFIG) WORK_HOME=$(TOP_ROUTE_WORK) VERILOG_FILES="$(TOP_VERILOG)" \
+    SKIP_REPORT_METRICS=1
+TOP_ROUTE_HOOKS = $(FLOW_DIR)/scripts/top_clock_trunk.tcl $(FLOW_DIR)/scripts/top_cts.tcl \
+    $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/top_stage_checks.tcl $(FLOW_DIR)/scripts/top_fastroute.tcl
+
+# $(call top_checks,DB,PARASITICS,EXTRA): stage checks of both modes, the
+# shell's status left in $$status
+define top_checks
+	status=0; \
+	for mode in func shift; do \
+	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_stage_checks.tcl RUN_LOG_NAME_STEM=$(basename $(1))_checks_$$mode \
+	        CHECK_MODE=$$mode CHECK_SDC=$(PROJECT_DIR)/constraints/sacc_top.$$mode.sdc \
+	        CHECK_DB=$(1) CHECK_PARASITICS=$(2) $(3) || status=1; \
+	done
+endef
+
+$(TOP_ROUTE_WORK)/cts.digest: $(TOP_ROUTE_RESULTS)/3_place.odb flow-always
+	$(call digest,$@,$< $(top_CONFIG) $(top_SDC) $(TOP_ROUTE_HOOKS),)
+
+# In shift the cfg_clk registers are clk_core sinks and the paths between
+# the domains are timed, so hold is repaired again with the shift
+# constraints on the tree's database. The picture shows the clock cells alone.
+$(TOP_ROUTE_WORK)/cts.done: $(TOP_ROUTE_WORK)/cts.digest
+	$(TOP_ROUTE_ORFS) clean_cts
+	$(TOP_ROUTE_ORFS) do-cts
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc
+	@$(call top_checks,4_cts.odb,placement); \
+	VIEW_DB=$(TOP_ROUTE_RESULTS)/4_cts.odb VIEW_DEF=$(TOP_ROUTE_RESULTS)/4_cts_clock.def \
+	    openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/top_clock_view.tcl > $(TOP_ROUTE_LOGS)/4_cts_clock.log 2>&1 || status=1; \
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/placed_image.py $(TOP_ROUTE_RESULTS)/4_cts_clock.def $(TOP_ROUTE_WORK)/cts.png \
+	    --lef $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/*.lef $(TOP_ROUTE_VIEWS)/sacc_channel.lef || status=1; \
+	exit $$status
+	cp $< $@
+
+# Global route stops on any overflow, or on setup slack that detailed
+# routing can't be expected to recover. The layer adjustments are set again
+# before routing, since the floorplan stored the ones it had.
+$(TOP_ROUTE_WORK)/grt.digest: $(TOP_ROUTE_WORK)/cts.done flow-always
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/top_fastroute.tcl,)
+
+$(TOP_ROUTE_WORK)/grt.done: $(TOP_ROUTE_WORK)/grt.digest
+	$(TOP_ROUTE_ORFS) clean_route
+	$(TOP_ROUTE_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/top_fastroute.tcl
+	@$(call top_checks,5_1_grt.odb,global_routing,CHECK_SETUP_FLOOR=-0.3); \
+	grep -h "GRT-0096\|Total *[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -n 4; \
+	if ! grep -q "Total.*[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log; then echo "no overflow table in 5_1_grt.log"; status=1; fi; \
+	overflow=$$(awk '/^Total/ {value = $$NF} END {print value + 0}' $(TOP_ROUTE_LOGS)/5_1_grt.log); \
+	if [ "$$overflow" != 0 ]; then echo "global route overflow $$overflow"; status=1; fi; \
+	exit $$status
+	cp $< $@
+
+$(TOP_ROUTE_WORK)/route.digest: $(TOP_ROUTE_WORK)/grt.done flow-always
+	$(call digest,$@,$<,)
+
+$(TOP_ROUTE_WORK)/route.done: $(TOP_ROUTE_WORK)/route.digest
+	rm -f $(TOP_ROUTE_RESULTS)/5_2_route.odb $(TOP_ROUTE_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_RESULTS)/5_route.*
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP_ROUTE_WORK)/cts.done
+grt-top: $(TOP_ROUTE_WORK)/grt.done
+route-top: $(TOP_ROUTE_WORK)/route.done
