@@ -91,4 +91,41 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - 445,203
      - Top placement and the channel's tied-off pins
 
+   * - C1
+     - sacc_channel
+     - bbf1936
+     - global route (detailed route stopped)
+     - 13,534
+     - +0.038
+     - 0
+     - +0.083 slow, +0.050 fast
+     - 0 (global route)
+     - detailed route stopped at 8,419 in pass 1
+     - 259,955 (50.8% placed)
+     - Channel clock tree and global route
+   * - T1
+     - sacc_top
+     - 6b21063
+     - placement and repair
+     - 22,944
+     - -0.000
+     - 0
+     - not judged
+     - 3.5%
+     - not routed
+     - 450,699
+     - Top clock tree and global route trial
+   * - T4
+     - sacc_top
+     - 6b21063
+     - clock tree; global route failed (T3 best at 7,800)
+     - 24,931
+     - +0.088
+     - 0
+     - +0.150 slow, +0.049 fast
+     - 7,800 overflowed edges (T3)
+     - not routed
+     - 495,170
+     - Top clock tree and global route trial
+
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

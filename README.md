@@ -4,7 +4,7 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 <img src="runs/images/sacc_top_placed.png" width="640" alt="sacc_top placed: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
-The design is not signed off. Both levels are placed at the final clock; clock trees, routing, GDS and the sign-off run are still to come.
+The design is not signed off. Both levels are placed at the final clock. The channel has its clock tree and a clean global route; the top has its clock tree, but its global route overflows over the corner-turn SRAMs. Detailed routing, GDS and the sign-off run are still to come.
 
 ## Targets and measured results
 
@@ -20,10 +20,10 @@ Figures are from the runs in `runs/runs.rst`, at placement with estimated parasi
 | channel throughput | at least 2.0 samples per core cycle | 2.0 | bench `+test=overflow` at 99bd675 |
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | bench `+test=tiles` at 99bd675 |
 | mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95%, channel 96.7% and 100% | sign-off mutant check at 3a9d0cf |
-| hold, both modes and corners | no violation | open | |
-| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | open | |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | open | |
-| hold buffers | at most 10% of cell area per level | open | |
+| hold, both modes and corners | no violation | channel +0.083 ns slow, +0.050 ns fast at global route; top +0.150 and +0.049 ns after the tree | C1 at bbf1936, T4 at 6b21063 |
+| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | top 4.07 ns and 0.82 ns over its own sinks (placed channel views); channel 0.32 ns in func, 1.14 ns late in shift (missed) | T4 at 6b21063, C1 at bbf1936 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.89 to 2.28 ns | C1 at bbf1936 |
+| hold buffers | at most 10% of cell area per level | channel 1.7%, top 1.1% | C1 at bbf1936, T4 at 6b21063 |
 | static IR drop | 1.5% per level | open | |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | open | |
 
@@ -36,7 +36,10 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make ci` | the test command: testbench and mutants at both levels, model cases, the channel through placement with its checks, and `signoff run --early` on both levels |
 | `make bench` | the testbench on the RTL of both levels |
 | `make place-channel`, `make place-top` | a level through placement and timing repair, with the place checks |
-| `make abstract-channel` | the channel's LEF and Liberty views for the top, one corner per session |
+| `make cts-channel`, `make route-channel`, `make gds-channel` | the channel's later stages |
+| `make abstract-channel` | the channel's LEF and Liberty views for the top, one corner per session (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
+| `make cts-top`, `make grt-top` | the top's clock tree and global route |
+| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing` | the project's own checks; `make test-checks` shows each one failing on a bad input |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything that is generated.
 
@@ -60,6 +63,7 @@ Closed: the full-size RTL, the interface specification, the reference model, a t
 
 Open:
 
+- The top's global route overflows over the corner-turn SRAM row (runs/top_cts_grt_trial.rst); the top strip's floorplan has to change.
+- The channel's detailed route, GDS, views and first full sign-off run; its shift-mode clocking misses the 0.5 ns partition skew (DR-10).
 - The top's shift-mode place check fails on the partitions' pins, because the channel has only a functional timing view so far.
-- Clock trees, routing, GDS, the full sign-off run, scan shift simulation, the four-state simulation, flat timing and the project's own measurement scripts.
-- The placer's routability estimate is high at the top (67% of tiles over) and has to be judged at global routing.
+- Flat timing, IR drop, TopMetal2 spacing on a final layout, and `make signoff`.
