@@ -4,6 +4,7 @@
 #   make bench       the testbench on the RTL of both levels
 #   make place       both levels through global placement
 #   make signoff     every level from a clean checkout to GDS, then the sign-off command
+#   make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
 
 SHELL := /bin/bash
 NUM_CORES ?= 8
@@ -13,13 +14,14 @@ LEVELS := sacc_channel sacc_top
 include flow/flow.mk
 -include flow/top_route.mk
 include scripts/checks/checks.mk
+include flow/signoff.mk
 
 .PHONY: ci bench model-test place early floorplan-bad-input
 
 # Testbench and mutants, one level at a time
 build/ci/signoff_%.done: flow-always
 	@mkdir -p build/ci
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/signoff_$* -v
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/signoff_$* -v
 
 bench:
 	@for level in $(LEVELS); do \

@@ -1,12 +1,12 @@
 Mbabane-SACC integration notes
 ==============================
 
-Mbabane-SACC is delivered as one hard macro, ``sacc_top``, about 3,400 by 1,700 um, with the four channel partitions already placed inside it. It has one supply pair (``VDD``, ``VSS``) on TopMetal2, four asynchronous ADC interfaces on its north edge, the DMA and fitting-engine streams on its south edge, and the register port and synthesizer controls on its west edge. Ports, registers, protocols and resets are specified in Mbabane-SACC interface. How the block works inside is described in Mbabane-SACC design plan.
+Mbabane-SACC is delivered as one hard macro, ``sacc_top``, 3,600 by 1,800 um, with the four channel partitions already placed inside it. It has one supply pair (``VDD``, ``VSS``) on TopMetal2, four asynchronous ADC interfaces on its north edge, the DMA and fitting-engine streams on its south edge, and the register port and synthesizer controls on its west edge. Ports, registers, protocols and resets are specified in Mbabane-SACC interface. How the block works inside is described in Mbabane-SACC design plan.
 
 Placement
 ---------
 
-The block is placed in R0 so that its north edge faces the four ADC interfaces, its west edge the housekeeping processor and the synthesizer controller, and its south edge the DMA engines and the fitting engine. ``clk_core`` enters within 30 um of the southwest corner, so the chip clock pad should be near that corner. The outline is first sized 3,400 by 1,700 um and is fixed from the routed cell area once the RTL is frozen. The LEF delivered with the block gives the final outline and every pin position.
+The block is placed in R0 so that its north edge faces the four ADC interfaces, its west edge the housekeeping processor and the synthesizer controller, and its south edge the DMA engines and the fitting engine. ``clk_core`` enters within 30 um of the southwest corner, so the chip clock pad should be near that corner. The outline is 3,600 by 1,800 um for the first full pass and is fixed from the routed cell area once the RTL is frozen. The LEF delivered with the block gives the final outline and every pin position.
 
 The block routes signals on Metal1 to TopMetal1 everywhere inside its outline and carries its power straps on TopMetal2, so no chip-level signal may cross it. Channel N's ADC pins sit on the north edge directly above partition N, from channel 0 at the west end to channel 3 at the east end.
 

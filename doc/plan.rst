@@ -398,16 +398,16 @@ At the top level the ports of ``u_chanN`` are scan ports 6N to 6N+5. The flop co
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, first sized 3,400 by 1,700 um. The outline is fixed from the routed cell area once the RTL is frozen.
+The die is a 2:1 rectangle of 3,600 by 1,800 um. It was first sized 3,400 by 1,700 um, which left a strip of 350 um below the partitions, and the top's global route failed there over the corner-turn SRAMs (runs T1 to T4 and F1 to F3 in the run table). The outline is fixed from the routed cell area once the RTL is frozen (see Outline below).
 
-The four partitions, 820 by 1,330 um each, sit in a row along the north edge, 20 um below it, with 30 um channels between them. They take 4 x 820 + 3 x 30 = 3,370 um of the 3,400 um width, which leaves 15 um at the east and west ends. The top's core must therefore come within 15 um of those edges, closer than the platform's default core margin of 17.5 um. Below the partitions, 1,700 - 20 - 1,330 = 350 um of height is left for the top strip.
+The four partitions, 820 by 1,330 um each, sit in a row along the north edge, 20 um below it, with 29.6 um channels between them. The pitch of 849.6 um is a whole number of 0.48 um tracks, so that every partition's pins lie on the top's tracks. The row takes 4 x 820 + 3 x 29.6 = 3,368.8 um from the west core edge at x = 15.36 um, and the core east of the last partition is closed to cells. Below the partitions, 1,800 - 20 - 1,330 = 450 um of height is left for the top strip, of which the core rows take 439 um.
 
 ==============  ====  ==================================  =====================================================================================
 edge            pins  placement                           contents
 ==============  ====  ==================================  =====================================================================================
-top, west       97    along the strip's 350 um            ``clk_core`` at the southwest corner, resets, register port, synthesizer controls
+top, west       97    along the strip's 439 um            ``clk_core`` at the southwest corner, resets, register port, synthesizer controls
 top, north      128   32 above each partition             ``adcN_*``
-top, south      325   along the 3,400 um edge             row, tile and spectrum streams, test pins below the partition whose chains they serve
+top, south      325   along the 3,600 um edge             row, tile and spectrum streams, test pins below the partition whose chains they serve
 channel, north  32    4.0 um pitch, centred               ``adc_*``, with ``adc_clk`` in the middle of its bus
 channel, south  186   2.4 um pitch, about 450 um centred  test, trigger, status and ``csr_*`` to the west, ``clk_core`` and ``core_rst_n`` in the middle, row port to the east
 ==============  ====  ==================================  =====================================================================================
@@ -415,9 +415,9 @@ channel, south  186   2.4 um pitch, about 450 um centred  test, trigger, status 
 Top strip layout
 ~~~~~~~~~~~~~~~~
 
-From west to east the strip holds the register port, the top registers and the sequencer near the west pins, the row arbiter near the centre above the ``row_`` pins, and the corner turn. The corner turn's four SRAMs (4 x 416.64 = 1,667 um) stand in a row flush with the south core edge at the east end of the strip, mirrored (MX) so that their pins face north to the corner-turn logic. That leaves about 150 um of height above them for the logic. The ``tile_`` and ``spec_`` pins lie west of the SRAM row.
+From west to east the strip holds the register port, the top registers and the sequencer near the west pins, the row arbiter near the centre above the ``row_`` pins, and the corner turn. The corner turn's four SRAMs (4 x 416.64 = 1,667 um) stand in a row flush with the south and east core edges, 30 um apart, mirrored (MX) so that their pins face north to the corner-turn logic. That leaves about 240 um of height above them. The corner-turn logic belongs over its SRAMs, so that its buses to each bank are short and vertical, and during global placement every cell on an SRAM signal pin is held over that pin. The ``tile_`` and ``spec_`` pins lie west of the SRAM row. Each ADC pin stands straight above the partition pin that it feeds and drives it without a port buffer, because the buffers only drew the ADC nets into the channels.
 
-Every port of a partition except clocks and resets is registered inside the partition, and the top registers its side too, so a path between levels is flop, wire, flop. The longest is the trigger from the sequencer at the west end to ``u_chan3``, about 3 mm of buffered wire in one cycle. Top-level signals cannot cross a partition, because the partitions block every layer the top routes on. They run in the strip and in the 30 um channels.
+Every port of a partition except clocks and resets is registered inside the partition, and the top registers its side too, so a path between levels is flop, wire, flop. The longest is the trigger from the sequencer at the west end to ``u_chan3``, about 3 mm of buffered wire in one cycle. Top-level signals cannot cross a partition, because the partitions block every layer the top routes on. They run in the strip and in the 29.6 um channels.
 
 Inside a partition
 ~~~~~~~~~~~~~~~~~~

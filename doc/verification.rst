@@ -96,7 +96,7 @@ Known weaknesses
 Coverage
 --------
 
-The sign-off command's coverage check on the top's bench (``build/verif3/signoff_top``, commit a4adfb6) reaches 99.1% of lines (1,021 of 1,030) and 98.9% of branches (449 of 454), against 90% for each, with 31.6 s of simulation. Coverage is not yet in CI. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS`` and the removal of a second queued descriptor. None of them can be reached at the top's ports in a run of this length (see the mutant survivors).
+The sign-off command's coverage check on the top's bench (``build/verif3/signoff_top``, commit a4adfb6) reaches 99.1% of lines (1,021 of 1,030) and 98.9% of branches (449 of 454), against 90% for each, with 31.6 s of simulation. CI runs the coverage check on both levels beside the bench and mutants, and a run on the same RTL (``build/signoff/cov_top``) gave the same figures in 119 s. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS`` and the removal of a second queued descriptor. None of them can be reached at the top's ports in a run of this length (see the mutant survivors).
 
 Other checks
 ------------

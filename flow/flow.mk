@@ -32,9 +32,8 @@ CHANNEL_VERILOG ?= $(call design_files,sacc_channel)
 TOP_VERILOG ?= $(call design_files,sacc_top)
 CHANNEL_ABSTRACT = $(FLOW_BUILD)/sacc_channel/abstract
 
-# $(call level,LEVEL,SHORT,RTL,UPSTREAM,OTHER): synth-SHORT and place-SHORT for one level,
-# whose hooks are every flow script but those of the OTHER level and of the
-# channel's later stages.
+# $(call level,LEVEL,SHORT,RTL,UPSTREAM): synth-SHORT and place-SHORT for one level,
+# with SHORT_PLACE_HOOKS as the placement's own scripts.
 # Synthesis prints its cell counts. Placement runs through timing repair, then
 # the timing checks of both modes and the floorplan check, and draws
 # build/flow/LEVEL/placed.png; it fails after all of them have run.
@@ -43,8 +42,7 @@ $(2)_WORK = $(FLOW_BUILD)/$(1)
 $(2)_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 $(2)_CONFIG = $(FLOW_DIR)/$(1)/config.mk
 $(2)_SDC = $(PROJECT_DIR)/constraints/$(1).func.sdc $(PROJECT_DIR)/constraints/$(1).shift.sdc
-$(2)_HOOKS = $$(filter-out $$(FLOW_DIR)/scripts/$(5)_% $$(CHANNEL_ROUTE_HOOKS) $$(CHANNEL_GRT_HOOKS) $$(CHANNEL_REPORT_SCRIPTS),$$(wildcard $$(FLOW_DIR)/scripts/*.tcl $$(FLOW_DIR)/scripts/*.py)) \
-    $$(PROJECT_DIR)/scripts/check_floorplan.py
+$(2)_HOOKS = $$(addprefix $$(FLOW_DIR)/scripts/,$$($(2)_PLACE_HOOKS)) $$(PROJECT_DIR)/scripts/check_floorplan.py
 $(2)_ORFS = $$(ORFS) DESIGN_CONFIG=$$($(2)_CONFIG) WORK_HOME=$$($(2)_WORK) VERILOG_FILES="$(3)"
 
 $$($(2)_WORK)/synth.digest: $(4) flow-always
@@ -82,15 +80,27 @@ synth-$(2): $$($(2)_WORK)/synth.done
 place-$(2): $$($(2)_WORK)/place.done
 endef
 
-$(eval $(call level,sacc_channel,channel,$(CHANNEL_VERILOG),,top))
-$(eval $(call level,sacc_top,top,$(TOP_VERILOG),$(FLOW_BUILD)/sacc_channel/abstract.done,channel))
+# Placement hooks of each level, listed so that a new script of a later
+# stage or of the other level does not send a level back to placement
+channel_PLACE_HOOKS = cell_counts.tcl channel_global_place.tcl channel_keepouts.tcl channel_macros.tcl \
+    channel_pdn.tcl channel_pins.tcl fastroute.tcl global_connect.tcl make_tracks.tcl pins.tcl place_checks.tcl \
+    scan_replace.tcl scan_stitch.tcl strip_buffers.tcl placed_image.py
+top_PLACE_HOOKS = cell_counts.tcl fastroute.tcl global_connect.tcl make_tracks.tcl pins.tcl place_checks.tcl \
+    scan_replace.tcl scan_stitch.tcl top_floorplan.tcl top_global_place.tcl top_keepouts.tcl top_pdn.tcl \
+    top_resize.tcl placed_image.py
+
+$(eval $(call level,sacc_channel,channel,$(CHANNEL_VERILOG),))
+$(eval $(call level,sacc_top,top,$(TOP_VERILOG),$(FLOW_BUILD)/sacc_channel/abstract.done))
 
 # Channel from placement to GDS. Each stage runs its timing checks in both
 # modes and keeps its figures in reports/.../STAGE_MODE.rpt.
 CHANNEL_ROUTE_HOOKS = $(FLOW_DIR)/scripts/channel_clock.tcl $(FLOW_DIR)/scripts/channel_cts.tcl \
     $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/channel_fill.tcl
 CHANNEL_GRT_HOOKS = $(FLOW_DIR)/scripts/channel_grt.tcl $(FLOW_DIR)/scripts/channel_antennas.tcl
-CHANNEL_REPORT_SCRIPTS = $(FLOW_DIR)/scripts/stage_checks.tcl $(FLOW_DIR)/scripts/routed_image.py
+# Scripts that only read a finished stage or patch a routed one, and so are
+# no input of placement
+CHANNEL_REPORT_SCRIPTS = $(FLOW_DIR)/scripts/stage_checks.tcl $(FLOW_DIR)/scripts/routed_image.py \
+    $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/scripts/route_eco.tcl
 CHANNEL_REPORTS = $(channel_WORK)/reports/ihp-sg13g2/sacc_channel/base
 CHANNEL_LOGS = $(channel_WORK)/logs/ihp-sg13g2/sacc_channel/base
 
@@ -141,8 +151,19 @@ $(channel_WORK)/route.done: $(channel_WORK)/route.digest
 	$(channel_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc SKIP_ANTENNA_REPAIR_POST_DRT=1
 	cp $< $@
 
+# Timing and antenna ECO on the routed and filled database, which stays as
+# 5_3_fillcell.odb, so that the ECO can run again on its own
+$(channel_WORK)/eco.digest: $(channel_WORK)/route.done flow-always
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/route_eco.tcl,)
+
+$(channel_WORK)/eco.done: $(channel_WORK)/eco.digest
+	$(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	    ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb ECO_SDC=$(PROJECT_DIR)/constraints/sacc_channel.func.sdc \
+	    ECO_ANTENNA_REPORT=$(CHANNEL_REPORTS)/drt_antennas.log ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.1
+	cp $< $@
+
 # Final database, extraction, GDS and a picture of the routed channel
-$(channel_WORK)/gds.digest: $(channel_WORK)/route.done flow-always
+$(channel_WORK)/gds.digest: $(channel_WORK)/eco.done flow-always
 	$(call digest,$@,$<,)
 
 $(channel_WORK)/gds.done: $(channel_WORK)/gds.digest

@@ -26,7 +26,7 @@ The first global route left 4,052 gcells over capacity, all on the zero-capacity
      - +0.083
      - +0.050
 
-Cells: 13,534 (259,955 um2), utilization 50.8% at placement. Hold buffers: 265 (4,327 um2), against about 26,000 um2 allowed. adc_clk insertion 1.89 to 2.28 ns at the slow corner. Setup repair after the tree stopped at -0.40 ns (``RSZ-0062``), and global route recovered it. The placement of this configuration alone reads WNS -0.347 ns, worse than P2's +0.125 ns, because the strip buffers lengthen the nets between bands until the tree and global route repair them.
+Cells: 13,534 (259,955 um2) after global route, which is 55.8% of the core outside the SRAMs, against 50.8% (236,923 um2) at placement (the utilization report, ``make utilization``, on both databases). Hold buffers: 265 (4,327 um2), against about 26,000 um2 allowed. adc_clk insertion 1.89 to 2.28 ns at the slow corner. Setup repair after the tree stopped at -0.40 ns (``RSZ-0062``), and global route recovered it. The placement of this configuration alone reads WNS -0.347 ns, worse than P2's +0.125 ns, because the strip buffers lengthen the nets between bands until the tree and global route repair them.
 
 What failed or stayed open:
 

@@ -101,7 +101,7 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - +0.083 slow, +0.050 fast
      - 0 (global route)
      - detailed route stopped at 8,419 in pass 1
-     - 259,955 (50.8% placed)
+     - 259,955 (55.8%; 50.8% placed)
      - Channel clock tree and global route
    * - T1
      - sacc_top

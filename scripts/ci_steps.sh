@@ -22,13 +22,13 @@ step() {
 }
 
 # Function checks of both levels run beside the channel's flow
-step bench_sacc_top signoff run signoff/sacc_top.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_sacc_top -v &
-step bench_sacc_channel signoff run signoff/sacc_channel.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_sacc_channel -v &
+step bench_sacc_top signoff run signoff/sacc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_sacc_top -v &
+step bench_sacc_channel signoff run signoff/sacc_channel.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_sacc_channel -v &
 steps+=(bench_sacc_top bench_sacc_channel)
 
 step model_cases python3 tests/test_model.py
 step floorplan_check_rejects_bad_case make --no-print-directory test-floorplan-check
-step checks_reject_bad_cases make --no-print-directory test-checks
+step checks_reject_bad_cases make --no-print-directory test-checks test-utilization
 step four_state make --no-print-directory four-state
 step place_sacc_channel make --no-print-directory place-channel NUM_CORES=$cores
 step early_sacc_channel signoff run signoff/sacc_channel.toml --early build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/3_place.odb -j 4 --out build/ci/early_sacc_channel

@@ -48,11 +48,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export DIE_AREA = 0 0 3400 1700
-# The core ends at the partitions' west and east edges and at the last row
-# below their north edge, so that no sliver of rows is left beside them
-# without a strap.
-export CORE_AREA = 15.36 11.34 3385.44 1678.32
+export DIE_AREA = 0 0 3600 1800
+# The core starts at the partitions' west edge and ends 15.36 um from the
+# east edge, both on the 0.48 um site grid, and at the last row below the
+# partitions' north edge, so that no sliver of rows is left above them.
+export CORE_AREA = 15.36 11.34 3584.64 1776.60
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
@@ -64,18 +64,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Partitions in a row along the north edge: the west one's origin, the
-# pitch (820 um wide with 30 um channels) and the distance from the north edge.
+# pitch and the distance from the north edge. The pitch is a whole number of
+# 0.48 um tracks (820 um wide with 29.6 um channels), so that every
+# partition's pins stay on the top's tracks.
 export PARTITION_X = 15.36
-export PARTITION_PITCH = 850
+export PARTITION_PITCH = 849.6
 export PARTITION_NORTH_GAP = 20
 # The corner turn's SRAM row is flush with the south and east core edges,
 # with gaps wide enough for the scan ports of the partitions above.
 export SRAM_GAP = 30
 export MACRO_KEEPOUT = 4
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
-# Channels between partitions are closed to cells but for a pocket at their
-# north end, which takes the ADC port buffers.
-export CHANNEL_POCKET = 60
 # During global placement the row arbiter's output registers stand in eight
 # columns above the row_ pins, over a band left for the port buffers.
 export PORT_BAND = 30
@@ -84,7 +83,11 @@ export ANCHOR_COLUMNS = 8
 # placement
 # Sizing may change a cell's width; the kit's default allows only same-footprint swaps.
 override export MATCH_CELL_FOOTPRINT = 0
-export PLACE_DENSITY = 0.60
+# The strip's cells fill about 40% of it outside the SRAMs. At a target of
+# 0.60 the placer packed the corner turn at 60 to 68% over SRAMs 0 and 1,
+# where global routing took all its iterations to clear the overflow, and
+# left the band over SRAMs 2 and 3 empty.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl

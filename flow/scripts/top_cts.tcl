@@ -84,7 +84,8 @@ proc clock_sinks {net} {
     return $found
 }
 
-# one cell in front of a load pin, placed beside the pin and below the partitions
+# one cell in front of a load pin, placed beside the pin and below the
+# partitions, or above an SRAM's pin edge
 proc pad {iterm master} {
     set block [ord::get_db_block]
     set name clock_pad_$::pad_count
@@ -98,7 +99,11 @@ proc pad {iterm master} {
     [$inst findITerm A] connect $driver
     [$inst findITerm X] connect $net
     set box [$iterm getBBox]
-    set y [expr {max([[$block getCoreArea] yMin], min([$box yMin], [ord::microns_to_dbu $::strip_top]) - [ord::microns_to_dbu 8])}]
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set y [expr {[$box yMax] + [ord::microns_to_dbu 8]}]
+    } else {
+        set y [expr {max([[$block getCoreArea] yMin], min([$box yMin], [ord::microns_to_dbu $::strip_top]) - [ord::microns_to_dbu 8])}]
+    }
     $inst setLocation [$box xMin] $y
     $inst setPlacementStatus PLACED
     return $inst
@@ -223,6 +228,18 @@ set mux [$block findInst u_cfg_clock_mux/u_cell]
 set ::test_pin [$mux findITerm A1]
 set ::cfg_tree [expr {[mean_arrival [clock_sinks [[$mux findITerm X] getNet]]] - [arrival [$mux findITerm A0]]}]
 lappend sides [list "cfg_clk mux test input" $::test_pin {expr {[arrival $::test_pin] + $::cfg_tree}}]
+
+# The tree builder hangs each tap's SRAMs on a short tree of their own,
+# which left their clock pins 0.6 ns ahead of the registers beside them and
+# the skew over its limit. They are padded to the same latency, and their
+# inputs then get the hold padding planned for them.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK" || [$master getName] eq "sacc_channel"} continue
+    set ::sram_clock([$inst getName]) [$inst findITerm A_CLK]
+    lappend sides [list "[$inst getName] clock" $::sram_clock([$inst getName]) \
+        "arrival \$::sram_clock([$inst getName])"]
+}
 balance_all $sides $target
 
 # timing repair against port budgets from the built tree

@@ -27,7 +27,7 @@ proc span {inst} {
 }
 
 # Partitions, u_chan0 at the west, all in R0 so that one layout serves four
-# times. Their north edges stand 1.68 um above the last row, since rows run
+# times. Their north edges stand 3.40 um above the last row, since rows run
 # on a 3.78 um grid and the edge is 20 um from the die's, so they are placed
 # through odb rather than place_macro, which keeps a macro inside the core.
 set partitions [instances_of sacc_channel]
@@ -84,11 +84,34 @@ foreach name [ports_like {adc*}] {
     }
 }
 
-# south: each partition's scan ports below it, in the gap between SRAMs
-# nearest its own scan pins where an SRAM lies beneath, 2 um clear of it
+# Streams and the top's own test ports: spectra and tiles just west of the
+# SRAM row, rows west of those at the centre of the top strip.
 set pitch 1.44
+set stream {}
+foreach prefix {spec tile} {
+    lappend stream {*}[ports_like ${prefix}_valid] {*}[ports_like ${prefix}_ready] {*}[ports_like ${prefix}_last] \
+        {*}[ports_like ${prefix}_chan*] {*}[ports_like ${prefix}_step*] {*}[ports_like ${prefix}_pos*] \
+        {*}[ports_like ${prefix}_data*]
+}
+set rows [concat [ports_like row_valid] [ports_like row_ready] [ports_like row_last] [ports_like {row_chan*}] \
+    [ports_like {row_step*}] [ports_like {row_pos*}] [ports_like {row_data*}]]
+set test [list test_mode scan_en]
+foreach bit {24 25 26 27 28 29 30 31 32 33} {
+    lappend test "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set stream_start [expr {$sram_west - 20.0 - [llength $stream] * $pitch}]
+set rows_start [expr {$stream_start - 20.0 - [llength $rows] * $pitch}]
+set test_start [expr {$rows_start - 20.0 - [llength $test] * $pitch}]
+place_along $stream south $stream_start $pitch
+place_along $rows south $rows_start $pitch
+place_along $test south $test_start $pitch
+
+# south: each partition's scan ports below it, in the free stretch of the
+# edge nearest its own scan pins, 2 um clear of the SRAMs and of the pin
+# groups above
 set clearance 2.0
 set blocked [lmap name $names {span [dict get $banks $name]}]
+lappend blocked [list $test_start [expr {$sram_west - 20.0}]]
 foreach index {0 1 2 3} {
     set inst [dict get $partitions u_chan$index]
     set group {}
@@ -106,12 +129,12 @@ foreach index {0 1 2 3} {
     lassign [span $inst] low high
     set free {}
     set cursor $low
-    foreach sram [lsort -real -index 0 $blocked] {
-        lassign $sram sram_low sram_high
-        if {$sram_low - $clearance > $cursor} {
-            lappend free [list $cursor [expr {min($sram_low - $clearance, $high)}]]
+    foreach piece [lsort -real -index 0 $blocked] {
+        lassign $piece piece_low piece_high
+        if {$piece_low - $clearance > $cursor} {
+            lappend free [list $cursor [expr {min($piece_low - $clearance, $high)}]]
         }
-        set cursor [expr {max($cursor, $sram_high + $clearance)}]
+        set cursor [expr {max($cursor, $piece_high + $clearance)}]
     }
     if {$cursor < $high} {
         lappend free [list $cursor $high]
@@ -130,25 +153,5 @@ foreach index {0 1 2 3} {
     }
     place_along $group south $best $pitch
 }
-
-# Streams and the top's own test ports: spectra and tiles just west of the
-# SRAM row, rows west of those at the centre of the top strip.
-set stream {}
-foreach prefix {spec tile} {
-    lappend stream {*}[ports_like ${prefix}_valid] {*}[ports_like ${prefix}_ready] {*}[ports_like ${prefix}_last] \
-        {*}[ports_like ${prefix}_chan*] {*}[ports_like ${prefix}_step*] {*}[ports_like ${prefix}_pos*] \
-        {*}[ports_like ${prefix}_data*]
-}
-set rows [concat [ports_like row_valid] [ports_like row_ready] [ports_like row_last] [ports_like {row_chan*}] \
-    [ports_like {row_step*}] [ports_like {row_pos*}] [ports_like {row_data*}]]
-set test [list test_mode scan_en]
-foreach bit {24 25 26 27 28 29 30 31 32 33} {
-    lappend test "scan_in\[$bit\]" "scan_out\[$bit\]"
-}
-set stream_start [expr {$sram_west - 20.0 - [llength $stream] * $pitch}]
-set rows_start [expr {$stream_start - 20.0 - [llength $rows] * $pitch}]
-place_along $stream south $stream_start $pitch
-place_along $rows south $rows_start $pitch
-place_along $test south [expr {$rows_start - 20.0 - [llength $test] * $pitch}] $pitch
 
 check_all_pins_placed

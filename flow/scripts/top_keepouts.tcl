@@ -1,4 +1,4 @@
-# Top keep-outs and the row arbiter's fence
+# Top keep-outs, and anchors for the row arbiter and the corner turn
 set block [ord::get_db_block]
 set keepout $::env(MACRO_KEEPOUT)
 set core [$block getCoreArea]
@@ -29,13 +29,23 @@ set partitions [lsort -real -index 0 $partitions]
 set srams [lsort -real -index 0 $srams]
 set strip_y1 [expr {[lindex $partitions 0 1] - $keepout}]
 
-# Channels between partitions: the partitions block every routing layer, so
-# logic placed in a channel only stretches nets from the top strip. Only the
-# north end stays open, for the ADC port buffers, which sit between the die
-# edge pins and the partitions' north pins.
-set pocket $::env(CHANNEL_POCKET)
+# Channels between partitions, and the core east of the last one: the
+# partitions block every routing layer, so logic placed there only
+# stretches nets from the top strip.
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-    create_blockage -region [list [lindex $west 2] $strip_y1 [lindex $east 0] [expr {$core_y1 - $pocket}]]
+    create_blockage -region [list [lindex $west 2] $strip_y1 [lindex $east 0] $core_y1]
+}
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set last_east [lindex $partitions end 2]
+if {$core_x1 > $last_east} {
+    create_blockage -region [list $last_east $strip_y1 $core_x1 $core_y1]
+}
+
+# Gaps between the SRAMs are closed too. Cells there would sit at the
+# mouths of the SRAMs' pin rows and only lengthen the partitions' scan nets
+# that pass through.
+foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+    create_blockage -region [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $east 3]]
 }
 
 # Row arbiter anchor: during global placement its output registers stand in
@@ -93,3 +103,86 @@ set centre [expr {([lindex $outputs 0 0] + [lindex $outputs end 0]) / 2}]
 set first_row [expr {int(ceil($::env(PORT_BAND) / $row_height))}]
 set where [anchor [lmap pair $outputs {lindex $pair 1}] $::env(ANCHOR_COLUMNS) $centre $first_row]
 utl::info FLW 951 "[llength $outputs] row arbiter output registers anchored from $where"
+
+# Corner-turn anchor: every cell on an SRAM signal pin (the read-data
+# capture registers and the last gates of the address, data and control
+# cones) stands over its pins during global placement, in the first rows
+# above the SRAM row, so that the corner turn's logic gathers over its own
+# SRAMs. Write data and most address bits are shared by two banks, and
+# their gates stand midway between the two.
+set ignored {A_CLK A_DLY}
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $pin in $ignored || [string match A_BIST* $pin] || [string match A_BM* $pin]} continue
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] getType] eq "BLOCK"} continue
+            set facing [expr {[$iterm getIoType] eq "OUTPUT" ? "INPUT" : "OUTPUT"}]
+            if {[$other getIoType] ne $facing} continue
+            dict lappend sram_pins [$cell getName] $x
+        }
+    }
+}
+if {[dict size $sram_pins] == 0} {
+    utl::error FLW 954 "no cell found on the corner-turn SRAMs' signal pins"
+}
+set wanted {}
+dict for {name xs} $sram_pins {
+    lappend wanted [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [$block findInst $name]]
+}
+
+# cells from a row up, each at the free site nearest its x in the row that
+# moves it least, within x0 to x1
+proc anchor_near {cells first_row x0 x1} {
+    set block [ord::get_db_block]
+    set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+    set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+    set site 0.48
+    set row_height 3.78
+    set orients {}
+    foreach row [$block getRows] {
+        dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    set free {}
+    set moved 0.0
+    foreach pair [lsort -real -index 0 $cells] {
+        lassign $pair x inst
+        set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        set best ""
+        for {set row $first_row} {$row < $first_row + 8} {incr row} {
+            set cursor [expr {[dict exists $free $row] ? [dict get $free $row] : $x0}]
+            set left [expr {$core_x0 + ceil((max($x - $width / 2, $cursor) - $core_x0) / $site - 1e-6) * $site}]
+            if {$left + $width > $x1} continue
+            set cost [expr {abs($left + $width / 2 - $x) + ($row - $first_row) * $row_height}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $left]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 955 "no room to anchor [$inst getName] near x $x um"
+        }
+        lassign $best cost row left
+        set y [ord::microns_to_dbu [expr {$core_y0 + $row * $row_height}]]
+        if {![dict exists $orients $y]} {
+            utl::error FLW 956 "no row at [ord::dbu_to_microns $y] um for [$inst getName]"
+        }
+        $inst setOrient [dict get $orients $y]
+        $inst setLocation [ord::microns_to_dbu $left] $y
+        $inst setPlacementStatus FIRM
+        dict set free $row [expr {$left + $width}]
+        set moved [expr {$moved + $cost}]
+    }
+    return [expr {$moved / [llength $cells]}]
+}
+
+set sram_top [tcl::mathfunc::max {*}[lmap box $srams {lindex $box 3}]]
+set first_row [expr {int(ceil(($sram_top + $keepout - $core_y0) / $row_height - 1e-6))}]
+set mean [anchor_near $wanted $first_row [lindex $srams 0 0] [lindex $srams end 2]]
+utl::info FLW 957 [format "%d cells anchored over the corner-turn SRAMs, %.1f um from their pins on average" \
+    [llength $wanted] $mean]

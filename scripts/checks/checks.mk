@@ -52,6 +52,73 @@ tm2-spacing:
 	@test -n "$(TM2_INPUT)" || { echo "tm2-spacing: sacc_top has no database with its power grid"; exit 1; }
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py $(if $(filter %.gds,$(TM2_INPUT)),--gds,--odb) $(TM2_INPUT)
 
+# Timing of the final databases in sta, one session for each mode and corner.
+# A level's netlist is written from its database, and its SPEF is the
+# flow's own where it wrote one, else extracted here (timing_views.tcl).
+# PARASITICS=estimated lets an unrouted database through with the placer's
+# wire estimate, for development only.
+.PHONY: flat-timing hold-by-domain test-flat-timing test-hold-by-domain
+PARASITICS ?= extracted
+TIMING_VIEWS = $(CHECKS_BUILD)/flat_timing
+TIMING_STA = timeout 3600 sta -no_init -no_splash -threads 2 -exit
+
+# $(call timing_views,LEVEL,ODB): LEVEL.v, LEVEL.spef and LEVEL.rc in TIMING_VIEWS
+define timing_views
+	@test -n "$(2)" || { echo "$(1) has no 6_final.odb"; exit 1; }
+	@mkdir -p $(TIMING_VIEWS)
+	@VIEWS_ODB=$(2) VIEWS_OUT=$(TIMING_VIEWS)/$(1) VIEWS_PARASITICS=$(PARASITICS) \
+	    timeout 3600 openroad -no_init -no_splash -threads 2 -exit $(CHECKS_DIR)/timing_views.tcl \
+	    > $(TIMING_VIEWS)/$(1)_views.log 2>&1; \
+	status=$$?; grep "^timing_views:\|ERROR\|^Error" $(TIMING_VIEWS)/$(1)_views.log; exit $$status
+endef
+
+# sacc_top flat: the channel's netlist serves every partition instance, and
+# its SPEF is read once for each.
+flat-timing: TOP_ODB ?= $(call latest_odb,sacc_top,6_final.odb)
+flat-timing: CHANNEL_ODB ?= $(call latest_odb,sacc_channel,6_final.odb)
+flat-timing:
+	$(call timing_views,sacc_top,$(TOP_ODB))
+	$(call timing_views,sacc_channel,$(CHANNEL_ODB))
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(TIMING_VIEWS)/$${mode}_$$corner.log; \
+	        TIMING_TOP=sacc_top TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/sacc_top.$$mode.sdc \
+	        TIMING_NETLISTS="$(TIMING_VIEWS)/sacc_top.v $(TIMING_VIEWS)/sacc_channel.v" \
+	        TIMING_SPEF=$(TIMING_VIEWS)/sacc_top.spef TIMING_PARTITION_SPEF=$(TIMING_VIEWS)/sacc_channel.spef \
+	        TIMING_OUT=$(TIMING_VIEWS) $(TIMING_STA) $(CHECKS_DIR)/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -v "^Warning 1010" $$log; \
+	    done; \
+	done; \
+	exit $$status
+
+# The top is timed flat, as by flat-timing, and not with the channel's views.
+HOLD_OUT = $(CHECKS_BUILD)/hold_by_domain
+HOLD_FLAT = $(filter sacc_top,$(LEVEL))
+hold-by-domain: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb)
+hold-by-domain: CHANNEL_ODB ?= $(call latest_odb,sacc_channel,6_final.odb)
+hold-by-domain:
+	$(call timing_views,$(LEVEL),$(ODB))
+	$(if $(HOLD_FLAT),$(call timing_views,sacc_channel,$(CHANNEL_ODB)))
+	@mkdir -p $(HOLD_OUT)
+	@echo "level,mode,corner,clock,worst_hold_ns,failing_endpoints" > $(HOLD_OUT)/$(LEVEL).csv
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(HOLD_OUT)/$(LEVEL)_$${mode}_$$corner.log; \
+	        TIMING_TOP=$(LEVEL) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc \
+	        TIMING_NETLISTS="$(TIMING_VIEWS)/$(LEVEL).v $(if $(HOLD_FLAT),$(TIMING_VIEWS)/sacc_channel.v)" \
+	        TIMING_SPEF=$(TIMING_VIEWS)/$(LEVEL).spef TIMING_PARTITION_SPEF="$(if $(HOLD_FLAT),$(TIMING_VIEWS)/sacc_channel.spef)" \
+	        TIMING_CSV=$(HOLD_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl > $$log 2>&1 || status=1; \
+	        grep -v "^Warning 1010" $$log; \
+	    done; \
+	done; \
+	column -s, -t $(HOLD_OUT)/$(LEVEL).csv; \
+	echo "hold_by_domain: table in $(HOLD_OUT)/$(LEVEL).csv"; \
+	exit $$status
+
 checks:
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
@@ -100,4 +167,25 @@ test-tm2-spacing:
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef,3.00 um apart over 100.00 um)
 	@[ "$$(grep -c '^  FAIL at' $(CHECKS_BUILD)/cases/tm2_spacing.log)" -eq 1 ] || { echo "tm2_spacing flagged a pair that keeps the rule"; exit 1; }
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-tm2-spacing
+# A partition path too slow for the tightened clock fails flat, and a
+# missing SPEF stops the run before any timing.
+FLAT_CASE = TIMING_TOP=flat_top TIMING_MODE=func TIMING_CORNER=slow \
+    TIMING_NETLISTS="$(CHECKS_CASES)/flat_top.v $(CHECKS_CASES)/flat_channel.v" TIMING_SPEF=$(CHECKS_CASES)/flat_top.spef
+
+test-flat-timing:
+	$(call expect_failure,flat_timing,$(FLAT_CASE) TIMING_SDC=$(CHECKS_CASES)/tight_period.sdc \
+	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel.spef TIMING_OUT=$(CHECKS_BUILD)/cases/flat_timing \
+	    $(TIMING_STA) $(CHECKS_DIR)/flat_timing.tcl,FAIL func slow setup WNS -0.381 ns)
+	@grep -q "to   u_chan1/core_capture/D" $(CHECKS_BUILD)/cases/flat_timing.log || { echo "flat_timing missed the path inside u_chan1"; exit 1; }
+	$(call expect_failure,flat_timing_spef,$(FLAT_CASE) TIMING_SDC=$(CHECKS_CASES)/tight_period.sdc \
+	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel_routed.spef TIMING_OUT=$(CHECKS_BUILD)/cases/flat_timing \
+	    $(TIMING_STA) $(CHECKS_DIR)/flat_timing.tcl,missing file $(CHECKS_CASES)/flat_channel_routed.spef)
+
+test-hold-by-domain:
+	@rm -f $(CHECKS_BUILD)/cases/hold_by_domain.csv
+	$(call expect_failure,hold_by_domain,$(FLAT_CASE) TIMING_SDC=$(CHECKS_CASES)/skewed_adc_hold.sdc \
+	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel.spef TIMING_CSV=$(CHECKS_BUILD)/cases/hold_by_domain.csv \
+	    $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl,FAIL func slow adc_clk hold -1.687 ns at 2 endpoints)
+	@grep -q "^flat_top,func,slow,clk_core,0.234,0$$" $(CHECKS_BUILD)/cases/hold_by_domain.csv || { echo "hold_by_domain failed clk_core, which keeps hold"; exit 1; }
+
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-tm2-spacing test-flat-timing test-hold-by-domain

@@ -1,0 +1,20 @@
+# Top from detailed route to the final database, extraction and GDS.
+# Included after flow/top_route.mk, whose TOP_ROUTE_* variables it uses.
+
+# The channel's GDS goes into the top's, so a new one makes a new top GDS.
+$(TOP_ROUTE_WORK)/gds.digest: $(TOP_ROUTE_WORK)/route.done flow-always
+	$(call digest,$@,$< $(channel_RESULTS)/6_final.gds,)
+
+# The flow's GDS list holds the kit's cells and the corner-turn SRAM only, so
+# the partitions' GDS is added to it, in a list that ORFS expands itself.
+# The top's stage checks read no extracted parasitics, so the final database
+# is timed by the sign-off run alone.
+$(TOP_ROUTE_WORK)/gds.done: $(TOP_ROUTE_WORK)/gds.digest
+	$(TOP_ROUTE_ORFS) clean_finish
+	$(TOP_ROUTE_ORFS) do-finish do-gds \
+	    GDS_FILES='$$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $$(ADDITIONAL_GDS) $(channel_RESULTS)/6_final.gds'
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/routed_image.py $(TOP_ROUTE_RESULTS)/6_final.gds $(TOP_ROUTE_WORK)/routed.png
+	cp $< $@
+
+.PHONY: gds-top
+gds-top: $(TOP_ROUTE_WORK)/gds.done

@@ -1,0 +1,19 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sacc_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 3400000 1700000 ) ;
+ROW ROW_0 CoreSite 15360 11340 N DO 7021 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 15360 15120 FS DO 7021 BY 1 STEP 480 0 ;
+COMPONENTS 8 ;
+- u_chan0 sacc_channel + FIXED ( 15360 350000 ) N ;
+- u_chan1 sacc_channel + FIXED ( 865360 350000 ) N ;
+- u_chan2 sacc_channel + FIXED ( 1725360 350000 ) N ;
+- u_chan3 sacc_channel + FIXED ( 2575360 350000 ) N ;
+- u_sequencer/state_reg sg13g2_dfrbpq_1 + PLACED ( 100320 11340 ) N ;
+- u_sequencer/trig_buf sg13g2_buf_4 + PLACED ( 120000 11340 ) N ;
+- FILLER_0_0 sg13g2_fill_8 + PLACED ( 200160 11340 ) N ;
+- DECAP_0_0 sg13g2_decap_8 + PLACED ( 200160 15120 ) FS ;
+END COMPONENTS
+END DESIGN
