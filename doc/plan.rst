@@ -442,6 +442,27 @@ The SRAMs take 4 x 219.77 = 879.08 um of the 1,322.44 um core height, and the ba
 
 The west strip's vertical layers are Metal2 and Metal4, with tracks on the cells' 0.48 um site pitch rather than the platform's 0.42 um. At the minimum width of 115 um that is 239 tracks a layer, 479 in all. As placed, the strip is 124.32 um wide, 259 tracks a layer and 518 in all, of which the via stacks under the three TopMetal1 straps that cross it take about 50. The busiest horizontal line is the one through the lowest bank. It is crossed by the readout's requests and read data for both lanes (43 signals each), about 70 signals between the north and south bands, and the clock branches, about 170 in all. The line through the top bank carries the binner's two contribution buses (31 signals each) in place of the readout's, about 140. So at most 36% of the free tracks are needed (estimate).
 
+Outline
+~~~~~~~
+
+The outline is sized from the channel's routed cell area, so that each partition lands at the 52% target. The first full pass (run E1 in the run table) ended with 14,059 cells of 265,292 um2 in the channel, hold buffers, the scan-enable tree and antenna diodes included, which is 56.9% of the 466,284 um2 of core outside the SRAMs in an 820 by 1,330 um partition. At 52% the partition needs 265,292 / 0.52 = 510,177 um2 outside the SRAMs, 43,893 um2 more.
+
+We add the area as width. The SRAM column and the band heights stay as they are, and every band and the west strip grow by the same width, which also gives the strip more vertical tracks. Over the core height of 1,322.44 um the extra area takes 33.2 um, so the proposed partition is 853.44 by 1,330 um (1,778 sites of 0.48 um). Its core outside the SRAMs is then about 510,500 um2, and 265,292 um2 of cells fill 52.0% of it.
+
+The top keeps its 2:1 die of 3,600 by 1,800 um. Four partitions of 853.44 um with 29.76 um channels (a pitch of 883.2 um, 1,840 tracks) take 3,503.04 um from the west core edge at x = 15.36 um and end at x = 3,518.40 um, inside the core's east edge at 3,584.64 um. The strip below them keeps its 439 um, which the top's global route needed (runs F1 to F3).
+
+=========================  ======================  ==========================
+item                       first full pass         proposed outline
+=========================  ======================  ==========================
+die                        3,600 x 1,800 um        3,600 x 1,800 um
+partition                  820 x 1,330 um          853.44 x 1,330 um
+channels between them      29.6 um                 29.76 um
+partition pitch            849.6 um                883.2 um
+channel utilization        56.9% (run E1)          52.0% (estimate)
+=========================  ======================  ==========================
+
+The estimate assumes that the routed cell area does not change with the wider partition. Rebuilding the channel at this size, and the top around it, is the next run of both levels.
+
 Power grid
 ----------
 

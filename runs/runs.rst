@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the placer's estimated parasitics, 5% derate and 0.26 ns setup uncertainty, as reported by the place checks after timing repair. Hold is not judged before the clock tree is built. Overflow is the global placer's routability estimate (GPL-0042, share of tiles over capacity), since no level has been globally routed yet. No level has been routed, so the DRC count does not exist yet. Area is standard-cell area, every placed cell but fill and decap, and utilization is that area over the core outside the macros (``scripts/check_floorplan.py``).
+Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the placer's estimated parasitics, 5% derate and 0.26 ns setup uncertainty, as reported by the place checks after timing repair. Hold is not judged before the clock tree is built. Overflow is the global placer's routability estimate (GPL-0042, share of tiles over capacity) in the first table and the global router's in the second. Area is standard-cell area, every placed cell but fill and decap, and utilization is that area over the core outside the macros (``scripts/check_floorplan.py``).
 
 .. list-table::
    :header-rows: 1
@@ -127,5 +127,84 @@ Each row is one flow run. Timing is the slow corner (1.08 V, 125 C) with the pla
      - not routed
      - 495,170
      - Top clock tree and global route trial
+
+
+The rows below come from later stages, with the stage checks' parasitics for each stage (placement, global route, or the kit's nominal extraction after routing) and 5% derate. E1's sign-off figures are in the sign-off run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R1
+     - sacc_channel
+     - dafaba7
+     - detailed route, GDS
+     - 13,534
+     - -2.341 (extracted)
+     - -109.7
+     - +0.021 slow, +0.005 fast
+     - 0
+     - 0 (router), 17 antenna nets
+     - 259,955 (55.8%)
+     - Channel detailed route and routed ECO
+   * - E1
+     - sacc_channel
+     - dafaba7
+     - routed ECO, GDS, views
+     - 14,059
+     - +0.069 (ECO's extraction), -0.586 (stage check)
+     - -28.8 (stage check)
+     - +0.143 slow, +0.059 fast
+     - 0
+     - 0 (router), 4 antenna nets
+     - 265,292 (56.9%)
+     - Channel detailed route and routed ECO
+   * - F1
+     - sacc_top
+     - uncommitted, density 0.60
+     - global route; repair failed (DPL-0036)
+     - not kept
+     - -0.043 (placed)
+     - not kept
+     - not judged
+     - 0 after iteration 5
+     - not routed
+     - not kept
+     - Top floorplan for global route
+   * - F2
+     - sacc_top
+     - uncommitted, ADC pockets kept
+     - global route failed
+     - not kept
+     - not kept
+     - not kept
+     - not judged
+     - 7 (GRT-0116)
+     - not routed
+     - not kept
+     - Top floorplan for global route
+   * - F3
+     - sacc_top
+     - dafaba7 (placed channel views)
+     - global route
+     - 24,254
+     - +0.050
+     - 0
+     - +0.120 slow, +0.027 fast
+     - 0
+     - not routed
+     - 481,215
+     - Top floorplan for global route
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

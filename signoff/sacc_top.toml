@@ -46,6 +46,18 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# A tile beat and a spectrum beat each start at a multiple of four
+# (Mbabane-SACC interface, Streams).
+[[allow]]
+what = "constant_output"
+names = ["spec_step[0]", "spec_step[1]"]
+reason = "a spectrum beat holds steps 4j to 4j+3 and spec_step is 4j, so its two low bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_pos[0]", "tile_pos[1]"]
+reason = "a tile beat holds four positions from tile_pos, a multiple of four, so its two low bits carry nothing"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -82,6 +82,9 @@ def measure_channels(block):
     return findings
 
 
+TOLERANCE = 1.0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["sacc_channel", "sacc_top"])
@@ -109,10 +112,14 @@ def main():
     utilization = measure_utilization(floorplan, block)
     findings = measure_channels(block) if args.level == "sacc_top" else []
 
-    if utilization < target:
-        print(f"MISS utilization {utilization:.1f}% is {target - utilization:.1f} points under the target of {target:g}%")
+    # The outline is sized to give the target, so a level that is denser
+    # misses it as much as one that is emptier.
+    if abs(utilization - target) > TOLERANCE:
+        side = "over" if utilization > target else "under"
+        print(f"MISS utilization {utilization:.1f}% is {abs(utilization - target):.1f} points {side} "
+              f"the target of {target:g}% (tolerance {TOLERANCE:g} point)")
     else:
-        print(f"utilization {utilization:.1f}% meets the target of {target:g}%")
+        print(f"utilization {utilization:.1f}% meets the target of {target:g}% within {TOLERANCE:g} point")
     for words in findings:
         print(f"FAIL {words}")
     if findings:

@@ -4,28 +4,31 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 <img src="runs/images/sacc_top_placed.png" width="640" alt="sacc_top placed: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
-The design is not signed off. Both levels are placed at the final clock. The channel has its clock tree and a clean global route; the top has its clock tree, but its global route overflows over the corner-turn SRAMs. Detailed routing, GDS and the sign-off run are still to come.
+The design is not signed off. Both levels have been through detailed routing and GDS once (the first full pass). The channel's first full run of the sign-off command ends SIGNOFF FAIL with 23 checks passed and five failed, every failure listed in `signoff/pending` with its figure. The top's first run and what it found are in `runs/signoff_first_pass.rst`.
 
 ## Targets and measured results
 
-Figures are from the runs in `runs/runs.rst`, at placement with estimated parasitics, slow corner. "open" means that no run has measured it yet.
+Figures are from the runs in `runs/runs.rst` and the sign-off record `runs/signoff_first_pass.rst`. "open" means that no run has measured it yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core period | 8.695 ns | channel WNS +0.125 ns, top WNS -0.032 ns (placed) | P2, P4 at 57a9c08 |
-| channel cells | about 12,000 planned | 10,205 synthesized, 12,293 placed | S2, P2 at 57a9c08 |
-| top cells | about 15,000 planned | 17,054 synthesized without buffers, 22,126 placed | P4 at 57a9c08 |
-| utilization per partition | 52% | 50.5% (placed, before scan, tree and hold repair) | P2 at 57a9c08 |
+| clk_core period | 8.695 ns | channel setup -1.309 ns (func, slow, extracted, maximum RC), missed | channel sign-off run at dafaba7 |
+| hold, both modes and corners | no violation | channel func hold met; shift output hold -0.415 ns at 108 outputs (DR-10), missed | channel sign-off run at dafaba7 |
+| channel cells | about 12,000 planned, 24,000 limit | 10,201 synthesized, 14,059 routed | channel sign-off run, E1 at dafaba7 |
+| top cells | about 15,000 planned, 30,000 limit | 17,054 synthesized without buffers, 24,254 at global route | P4 at 57a9c08, F3 at dafaba7 |
+| utilization per partition | 52% | 56.9% routed (820 by 1,330 um), missed; the proposed outline of 853.44 by 1,330 um gives 52.0% (estimate) | E1 at dafaba7, `make utilization` |
+| channels between partitions | at most 30 um | 29.6 um | F3 at dafaba7 |
 | scan chain length | at most 500 flops | channel 361 to 429, top 497 to 499 | P2, P4 at 57a9c08 |
-| channel throughput | at least 2.0 samples per core cycle | 2.0 | bench `+test=overflow` at 99bd675 |
-| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | bench `+test=tiles` at 99bd675 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95%, channel 96.7% and 100% | sign-off mutant check at 3a9d0cf |
-| hold, both modes and corners | no violation | channel +0.083 ns slow, +0.050 ns fast at global route; top +0.150 and +0.049 ns after the tree | C1 at bbf1936, T4 at 6b21063 |
-| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | top 4.07 ns and 0.82 ns over its own sinks (placed channel views); channel 0.32 ns in func, 1.14 ns late in shift (missed) | T4 at 6b21063, C1 at bbf1936 |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.89 to 2.28 ns | C1 at bbf1936 |
-| hold buffers | at most 10% of cell area per level | channel 1.7%, top 1.1% | C1 at bbf1936, T4 at 6b21063 |
-| static IR drop | 1.5% per level | open | |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | open | |
+| channel throughput | at least 2.0 samples per core cycle | 2.0 | channel sign-off bench at dafaba7 |
+| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | channel sign-off bench at dafaba7 |
+| coverage | 90% of lines and branches | 99.1% and 98.9% | sign-off coverage check at dafaba7, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | passed at both levels | channel sign-off run at dafaba7, CI |
+| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | top 4.25 ns and 0.43 ns over its own sinks with placed channel views; channel 1.52 to 1.88 ns in func, ADC flops about 1.1 ns late in shift (missed) | F3, E1 at dafaba7 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.89 to 2.43 ns | E1 at dafaba7 |
+| hold buffers | at most 10% of cell area per level | see `runs/signoff_first_pass.rst` | E1 at dafaba7 |
+| static IR drop | 1.5% per level | channel 0.048% (VDD), with every strap fed | channel sign-off run at dafaba7 |
+| antennas, DRC, LVS | none | channel LVS clean; 4 antenna nets and min-area faults on Metal2 to Metal4 left by the routed ECO (missed) | channel sign-off run at dafaba7 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | the top's straps are 4 um wide, so no pair is judged | F3 at dafaba7 |
 
 ## Using it
 
@@ -38,8 +41,10 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make place-channel`, `make place-top` | a level through placement and timing repair, with the place checks |
 | `make cts-channel`, `make route-channel`, `make gds-channel` | the channel's later stages |
 | `make abstract-channel` | the channel's LEF and Liberty views for the top, one corner per session (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
-| `make cts-top`, `make grt-top` | the top's clock tree and global route |
-| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing` | the project's own checks; `make test-checks` shows each one failing on a bad input |
+| `make cts-top`, `make grt-top`, `make route-top`, `make gds-top` | the top's later stages |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
+| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization` | the project's own checks; `make test-checks` and `make test-utilization` show each one failing on a bad input |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything that is generated.
 
