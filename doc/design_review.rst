@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before the RTL was written, by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases R-1 to R-4. Each row below names the failing case, its severity, what the plan now says, and the bench run, assertion or flow run that would fail if the fault came back. Bench runs are named by their plusargs (``+test=...``) in the top-level testbench.
+The plan was reviewed before the RTL was written, by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases R-1 to R-4. The floorplan change of the first full pass (a larger die, the corner turn held over its SRAMs, the ADC port buffers taken out, and the proposed outline) was read again in the same way and added F-1 to F-8. Each row below names the failing case, its severity, what the plan now says, and the bench run, assertion or flow run that would fail if the fault came back. Bench runs are named by their plusargs (``+test=...``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - SRAM input hold was quoted at slews no tree gives; at 0.1 to 0.2 ns clock slew each input needs about 0.7 ns of padding at the slow corner.
      - medium
      - Budget corrected to about 7,000 um2 of hold cells a channel against roughly 25,000 allowed.
-     - Open: the hold-buffer report on the routed netlists.
+     - ``make hold-buffers`` on the routed channel: 336 buffers, 5,487 um2, 2.07% of the cell area (first full pass).
    * - R-1
      - At bin 8 the last trace of a step lasts 51 us. All four ``chan_free`` are high, so the sequencer retuned the synthesizer during the last trace, and part of every row was summed at the wrong frequency.
      - high
@@ -92,5 +92,47 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - medium
      - The ADC side writes nothing for 4 adc_clk cycles after its reset; the core side retires descriptors until the first word arrives and takes its count as the reference.
      - ``+test=adc_reset``: a trigger just after an ADC reset; the trace is aligned to its own trigger.
+   * - F-1
+     - clk_core insertion to a sink in u_chan3 at the slow corner: the trunk and H took 3.45 ns to the partition pins (run F3) against 2.3 ns planned, and the routed channel adds 1.5 to 1.9 ns, about 5.3 ns against 5.1 ns. Padding the top's registers to the partitions' latency breaks the limit too, and leaving them early breaks the 0.8 ns skew.
+     - high
+     - Open. Planned: each partition's ``clk_core`` pin at the foot of its west strip, the trunk and H on the upper metals with a double-width rule, and the budget split again from measured figures.
+     - ``make clock-tree`` and ``make flat-timing`` on the routed top with the routed channel's views.
+   * - F-2
+     - The skew split gives the top 0.3 ns, and F3 measured 0.46 ns over the top's sinks, so 0.46 + 0.5 ns inside a partition exceeds the 0.8 ns block-wide limit.
+     - medium
+     - Open. Rebalance the leaf that sets the top's target (the reorder buffer's gated registers), or split again on measured figures.
+     - ``make clock-tree LEVEL=sacc_top``, block-wide and flat.
+   * - F-3
+     - The outline's utilization was taken over 1,322.44 um of core height, but the rows are 349 x 3.78 = 1,319.22 um. On whole rows and sites the proposed 853.44 um partition gives 52.02%, with almost no margin against a rebuild.
+     - medium
+     - The plan derives the outline from whole rows and sites, and computes it again from the next routed channel before freezing it.
+     - ``make utilization`` on the routed channel.
+   * - F-4
+     - The clock text gave the partition pins as 850 um apart and centred on the block, but they are 849.6 um apart with their mean 100 um west of the strip's centre, so an H centred on the strip has arms about 0.2 ns apart.
+     - low
+     - The plan centres the H on the mean of the pins.
+     - ``make clock-tree LEVEL=sacc_top``.
+   * - F-5
+     - The north band's FIFO figure (512 flops, 32,500 um2) was that of 16 entries; at 32 entries it is 1,024 flops, about 65,000 um2.
+     - low
+     - Figure corrected in the plan.
+     - The utilization report of the next channel build.
+   * - F-6
+     - The plan declared the TopMetal2 spacing rule inapplicable to 4 um straps instead of naming a measurement.
+     - low
+     - The plan names ``make tm2-spacing`` on the top's GDS, which ``make signoff`` runs.
+     - ``make tm2-spacing`` (passed on the first full pass) and its bad case in ``make test-checks``.
+   * - F-7
+     - The pin table put 325 south pins along the whole south edge, but the SRAM row covers x = 1,827 to 3,585 um of it.
+     - low
+     - The table names the edge west of the SRAM row and the gaps between SRAMs.
+     - ``scripts/check_floorplan.py`` on the placed top.
+   * - F-8
+     - The top's nine clk_core chains hold 497 to 499 flops, so about 20 more registers at the top break the 500 limit.
+     - low
+     - Open. A tenth clk_core chain at the next top build.
+     - The scan stitch, which stops on a chain over 500 flops.
 
-Checked and found sound: the corner-turn bank mapping with one beat a cycle each way, lane addressing at bins 1 and 2, forwarding across FIFO bubbles, the buffer ping-pong with ``chan_free``, the ADC input delays of 8.0 and 1.0 ns, the die fit (4 x 820 + 3 x 30 = 3,370 um of 3,400), the pin counts on every edge, the port budgets, the SRAM read path, the clk_core insertion estimate against 5.1 ns, the scan chain counts and the IR-drop split.
+Checked and found sound in the first readings: the corner-turn bank mapping with one beat a cycle each way, lane addressing at bins 1 and 2, forwarding across FIFO bubbles, the buffer ping-pong with ``chan_free``, the ADC input delays of 8.0 and 1.0 ns, the die fit of that time (4 x 820 + 3 x 30 = 3,370 um of 3,400), the pin counts on every edge, the port budgets, the SRAM read path, the scan chain counts and the IR-drop split. The clk_core insertion estimate was taken as sound then, and F-1 shows it was not.
+
+Checked and found sound in the reading of the floorplan change: the 2:1 die and its 439 um strip, channel widths of 29.6 and 29.76 um on whole tracks, the pin counts on the new edges, the strip's fill of about 39% outside the SRAM row, the port budgets over the longer distances (the trigger to u_chan3 needs about 3.4 ns of buffered wire of the 7.4 ns left), the ADC window without a port buffer (hold stays positive up to about 1.16 ns of clock insertion), the power grid's drop per strap, and the hold-buffer budgets. The sign-off command still asks for a buffer at every port, so the ADC port buffers are listed as open in ``signoff/pending``.

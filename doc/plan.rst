@@ -343,7 +343,7 @@ Clocks
      - local tree
      -
 
-Every partition has its ``clk_core`` pin at the middle of its south edge. The four pins are then 850 um apart, centred on the block, and a two-level H from the middle of the top strip reaches them with equal wire. The top's own sinks hang on the same H and are delayed to the partitions' latency, which the tree script reads from the channel's timing view. Inside a partition the tree climbs the west strip to the north band and the two lane bands. The SRAM clock pins hang on the register tree next to their capture flops, not on a separate macro tree. The kit's Liberty limits fanout to 8, on clock nets too, so each entry's clock gate in the FIFO drives its 32 flops through a small tree of its own.
+Every partition has its ``clk_core`` pin at the middle of its south edge. The four pins are then 849.6 um apart, with their mean at x = 1,699.76 um, and a two-level H centred on that mean reaches them with equal wire. The top's own sinks hang on the same H and are delayed to the partitions' latency, which the tree script reads from the channel's timing view. Inside a partition the tree climbs the west strip to the north band and the two lane bands. The SRAM clock pins hang on the register tree next to their capture flops, not on a separate macro tree. The kit's Liberty limits fanout to 8, on clock nets too, so each entry's clock gate in the FIFO drives its 32 flops through a small tree of its own.
 
 Insertion delay of clk_core, pin to any sink:
 
@@ -357,6 +357,8 @@ with 5% late derate                                 4.3 ns
 limit                                               5.1 ns   the specification's
 margin                                              0.8 ns
 ==================================================  =======  ===================
+
+The first full pass measured 3.45 ns for the trunk and H to the partition pins (run F3, with placed channel views) and 1.5 to 1.9 ns inside the routed channel (the stage check of run E1), about 5.3 ns in all, which is over the limit. The budget table above is therefore open until the top's tree is rebuilt against the routed channel's view (review row F-1).
 
 The block-wide skew limit of 0.8 ns is split into 0.5 ns among the sinks of one partition, which is that partition's own limit, and 0.3 ns among the four partition pins and the top's own sinks.
 
@@ -407,7 +409,7 @@ edge            pins  placement                           contents
 ==============  ====  ==================================  =====================================================================================
 top, west       97    along the strip's 439 um            ``clk_core`` at the southwest corner, resets, register port, synthesizer controls
 top, north      128   32 above each partition             ``adcN_*``
-top, south      325   along the 3,600 um edge             row, tile and spectrum streams, test pins below the partition whose chains they serve
+top, south      325   west of x = 1,827 um and the gaps   row, tile and spectrum streams west of the SRAM row, test pins below the partition whose chains they serve or in the 30 um gaps between SRAMs
 channel, north  32    4.0 um pitch, centred               ``adc_*``, with ``adc_clk`` in the middle of its bus
 channel, south  186   2.4 um pitch, about 450 um centred  test, trigger, status and ``csr_*`` to the west, ``clk_core`` and ``core_rst_n`` in the middle, row port to the east
 ==============  ====  ==================================  =====================================================================================
@@ -438,7 +440,7 @@ odd bank, buffer 1   219.77       124.74       MX, pins up
 south band           120.96       3.78         readout, row output, registers, south pins
 ===================  ===========  ===========  =====================================================
 
-The SRAMs take 4 x 219.77 = 879.08 um of the 1,322.44 um core height, and the bands and gap take the other 443.36 um. The north band is the largest because it holds the FIFO, whose 512 storage flops alone are about 32,500 um2.
+The SRAMs take 4 x 219.77 = 879.08 um of the 1,322.44 um core height, and the bands and gap take the other 443.36 um. The north band is the largest because it holds the FIFO, whose 1,024 storage flops alone are about 65,000 um2 at 32 entries.
 
 The west strip's vertical layers are Metal2 and Metal4, with tracks on the cells' 0.48 um site pitch rather than the platform's 0.42 um. At the minimum width of 115 um that is 239 tracks a layer, 479 in all. As placed, the strip is 124.32 um wide, 259 tracks a layer and 518 in all, of which the via stacks under the three TopMetal1 straps that cross it take about 50. The busiest horizontal line is the one through the lowest bank. It is crossed by the readout's requests and read data for both lanes (43 signals each), about 70 signals between the north and south bands, and the clock branches, about 170 in all. The line through the top bank carries the binner's two contribution buses (31 signals each) in place of the readout's, about 140. So at most 36% of the free tracks are needed (estimate).
 
@@ -447,7 +449,7 @@ Outline
 
 The outline is sized from the channel's routed cell area, so that each partition lands at the 52% target. The first full pass (run E1 in the run table) ended with 14,059 cells of 265,292 um2 in the channel, hold buffers, the scan-enable tree and antenna diodes included, which is 56.9% of the 466,284 um2 of core outside the SRAMs in an 820 by 1,330 um partition. At 52% the partition needs 265,292 / 0.52 = 510,177 um2 outside the SRAMs, 43,893 um2 more.
 
-We add the area as width. The SRAM column and the band heights stay as they are, and every band and the west strip grow by the same width, which also gives the strip more vertical tracks. Over the core height of 1,322.44 um the extra area takes 33.2 um, so the proposed partition is 853.44 by 1,330 um (1,778 sites of 0.48 um). Its core outside the SRAMs is then about 510,500 um2, and 265,292 um2 of cells fill 52.0% of it.
+We add the area as width. The SRAM column and the band heights stay as they are, and every band and the west strip grow by the same width, which also gives the strip more vertical tracks. Over the 349 rows (1,319.22 um) of the partition's core the extra area takes about 33 um, so the proposed partition is 853.44 by 1,330 um (1,778 sites of 0.48 um). With the same insets its rows hold 1,757 whole sites, 69 more than today's 1,688, which adds 349 x 69 x 0.48 x 3.78 = 43,693 um2, and the core outside the SRAMs becomes 509,977 um2. The routed cells of E1 then fill 52.02% of it. That leaves almost no margin against a rebuild whose routed area grows, so the outline is computed again from the routed area of the next channel build before it is frozen (review row F-3).
 
 The top keeps its 2:1 die of 3,600 by 1,800 um. Four partitions of 853.44 um with 29.76 um channels (a pitch of 883.2 um, 1,840 tracks) take 3,503.04 um from the west core edge at x = 15.36 um and end at x = 3,518.40 um, inside the core's east edge at 3,584.64 um. The strip below them keeps its 439 um, which the top's global route needed (runs F1 to F3).
 
@@ -458,7 +460,7 @@ die                        3,600 x 1,800 um        3,600 x 1,800 um
 partition                  820 x 1,330 um          853.44 x 1,330 um
 channels between them      29.6 um                 29.76 um
 partition pitch            849.6 um                883.2 um
-channel utilization        56.9% (run E1)          52.0% (estimate)
+channel utilization        56.9% (run E1)          52.02% (estimate)
 =========================  ======================  ==========================
 
 The estimate assumes that the routed cell area does not change with the wider partition. Rebuilding the channel at this size, and the top around it, is the next run of both levels.
@@ -466,7 +468,7 @@ The estimate assumes that the routed cell area does not change with the wider pa
 Power grid
 ----------
 
-A partition has Metal1 rails under the cells, vertical TopMetal1 straps over the whole partition (3.2 um wide every 37.8 um), which are its supply pins, and horizontal Metal5 straps across the SRAMs' upright Metal4 supply pins (2.0 um wide every 10 um). The SRAMs' ``VDD!`` pins cover only the 47 um of periphery next to the signal edge, so the Metal5 pitch is kept well below that. ``VDDARRAY!`` is joined to ``VDD``. The top has its own Metal1 rails and TopMetal1 straps in the strip, with Metal5 straps across the corner-turn SRAMs. TopMetal2 is chip power. Its straps run east to west across the whole block and reach the partitions' TopMetal1 pins through TopVia2 at every crossing. Any TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for more than 50 um, power straps and rings included (the kit's TM2.bR).
+A partition has Metal1 rails under the cells, vertical TopMetal1 straps over the whole partition (3.2 um wide every 37.8 um), which are its supply pins, and horizontal Metal5 straps across the SRAMs' upright Metal4 supply pins (2.0 um wide every 10 um). The SRAMs' ``VDD!`` pins cover only the 47 um of periphery next to the signal edge, so the Metal5 pitch is kept well below that. ``VDDARRAY!`` is joined to ``VDD``. The top has its own Metal1 rails and TopMetal1 straps in the strip, with Metal5 straps across the corner-turn SRAMs. TopMetal2 is chip power. Its straps run east to west across the whole block and reach the partitions' TopMetal1 pins through TopVia2 at every crossing. Any TopMetal2 line wider than 5 um keeps 5 um from a neighbour that runs beside it for more than 50 um, power straps and rings included (the kit's TM2.bR). The project's own script (``make tm2-spacing``) measures this on the top's GDS, and ``make test-checks`` shows it failing on a pair that breaks it.
 
 Via1 to Via4 are 20 ohm a cut in the kit's LEF, against 4 ohm for TopVia1 and 2.2 ohm for TopVia2, so every connection from a rail or an SRAM pin up to the straps is a via array.
 

@@ -63,3 +63,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level", "u_cfg_port.ack_level"]
+reason = "four-phase register-port handshake, each level through one bit_synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
+to = ["u_cfg_port.access_addr", "u_cfg_port.access_wdata", "u_cfg_port.access_write"]
+reason = "held while the request is up, and copied in the first clk_core cycle in which the synchronized request shows"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.access_rdata"]
+to = ["u_cfg_port.reg_rdata"]
+reason = "held while the acknowledge is up, and copied in the first cfg_clk cycle in which the synchronized acknowledge shows"
+
+# The partitions' reset pins come first, so that the top's own reset
+# entry takes only the top's synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc*_rst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.adc_rst_n"]
+modes = ["func"]
+reason = "each partition releases its own resets through its reset synchronizers, which the channel's own run checks as reset crossings"
+
+# Shift holds the reset pins inactive by case analysis, so the reset
+# crossings are listed for func alone.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's reset synchronizer"

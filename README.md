@@ -23,9 +23,9 @@ Figures are from the runs in `runs/runs.rst` and the sign-off record `runs/signo
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | channel sign-off bench at dafaba7 |
 | coverage | 90% of lines and branches | 99.1% and 98.9% | sign-off coverage check at dafaba7, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | passed at both levels | channel sign-off run at dafaba7, CI |
-| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | top 4.25 ns and 0.43 ns over its own sinks with placed channel views; channel 1.52 to 1.88 ns in func, ADC flops about 1.1 ns late in shift (missed) | F3, E1 at dafaba7 |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.89 to 2.43 ns | E1 at dafaba7 |
-| hold buffers | at most 10% of cell area per level | see `runs/signoff_first_pass.rst` | E1 at dafaba7 |
+| clk_core insertion, skew | 5.1 ns, 0.8 ns block-wide, 0.5 ns in a partition | top 4.25 ns and 0.43 ns over its own sinks with placed channel views (F3); channel skew 0.533 ns in func and 0.797 ns in shift at the slow corner, missed (`make clock-tree`) | F3, E1 at dafaba7 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | channel skew 0.234 ns, insertion within the limit (`make clock-tree`) | E1 at dafaba7 |
+| hold buffers | at most 10% of cell area per level | channel 336 buffers, 2.07% (`make hold-buffers`) | E1 at dafaba7 |
 | static IR drop | 1.5% per level | channel 0.048% (VDD), with every strap fed | channel sign-off run at dafaba7 |
 | antennas, DRC, LVS | none | channel LVS clean; 4 antenna nets and min-area faults on Metal2 to Metal4 left by the routed ECO (missed) | channel sign-off run at dafaba7 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | the top's straps are 4 um wide, so no pair is judged | F3 at dafaba7 |
