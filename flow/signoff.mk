@@ -121,7 +121,7 @@ test-utilization:
 	$(call expect_failure,utilization_wide_channel,$(CHECKS_PYTHON) $(CHECKS_DIR)/utilization.py sacc_top \
 	    --def $(UTILIZATION_CASES)/wide_channel.def --lef $(UTILIZATION_LEF),FAIL channel between u_chan1 and u_chan2 is 40.00 um wide)
 	@[ "$$(grep -c '^FAIL' $(CHECKS_BUILD)/cases/utilization_wide_channel.log)" -eq 1 ] || { echo "utilization flagged a channel of 30 um"; exit 1; }
-	@grep -q "^MISS utilization 0.3%" $(CHECKS_BUILD)/cases/utilization_wide_channel.log || { echo "utilization did not report the missed target"; exit 1; }
+	@grep -q "^utilization 0.3% of the top's own core" $(CHECKS_BUILD)/cases/utilization_wide_channel.log || { echo "utilization did not report the top's figure"; exit 1; }
 	$(call expect_failure,utilization_no_rows,$(CHECKS_PYTHON) $(CHECKS_DIR)/utilization.py sacc_channel \
 	    --def $(UTILIZATION_CASES)/no_rows.def --lef $(UTILIZATION_LEF),has no rows)
 

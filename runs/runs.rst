@@ -206,5 +206,17 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - not routed
      - 481,215
      - Top floorplan for global route
+   * - TR1
+     - sacc_top
+     - d936437 (F4's global route, placed channel views)
+     - detailed route, GDS
+     - 24,463
+     - -2.141 (sign-off, maximum RC)
+     - -273.2
+     - -0.198 fast (scan_in to u_chan0)
+     - 0
+     - 0 (router); LVS faults at the SRAM rails
+     - 482,353 (29.6% of the top's core)
+     - First full sign-off pass
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

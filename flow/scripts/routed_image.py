@@ -24,21 +24,35 @@ def main():
     view.set_config("grid-visible", "false")
     view.load_layout(args.gds, True)
     view.max_hier()
-    view.clear_layers()
-    for name, number, colour in LAYERS:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{number}/0@1"
-        props.name = name
-        props.fill_color = colour
-        props.frame_color = colour
-        props.dither_pattern = 1
-        props.width = 0
-        view.insert_layer(view.end_layers(), props)
-    view.zoom_fit()
-    box = view.box()
-    height = int(args.width * box.height() / box.width())
-    view.save_image(args.png, args.width, height)
 
+    # Layers built by hand stayed empty in the standalone module, so the
+    # layout's own list is taken and all but the metals are hidden.
+    view.add_missing_layers()
+    colours = {(number, 0): (name, colour) for name, number, colour in LAYERS}
+    shown = 0
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current().dup()
+        key = (props.source_layer, props.source_datatype)
+        if key in colours:
+            props.name, colour = colours[key]
+            props.fill_color = colour
+            props.frame_color = colour
+            props.dither_pattern = 1
+            props.visible = True
+            shown += 1
+        else:
+            props.visible = False
+        view.set_layer_properties(layer, props)
+        layer.next()
+    if shown == 0:
+        raise SystemExit(f"{args.gds} has none of the metal layers {[name for name, _, _ in LAYERS]}")
+    layout = view.cellview(0).layout()
+    bbox = layout.top_cell().dbbox()
+    height = int(args.width * bbox.height() / bbox.width())
+    view.resize(args.width, height)
+    view.zoom_box(bbox)
+    view.save_image(args.png, args.width, height)
 
 if __name__ == "__main__":
     main()

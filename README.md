@@ -2,7 +2,7 @@
 
 Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2.
 
-<img src="runs/images/sacc_top_placed.png" width="640" alt="sacc_top placed: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
+<img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
 The design is not signed off. Both levels have been through detailed routing and GDS once (the first full pass). The channel's first full run of the sign-off command ends SIGNOFF FAIL with 23 checks passed and five failed, every failure listed in `signoff/pending` with its figure. The top's first run and what it found are in `runs/signoff_first_pass.rst`.
 
@@ -64,11 +64,13 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 
 ## Status
 
-Closed: the full-size RTL, the interface specification, the reference model, a twelve-run testbench that passes on the RTL of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), the constraints for both modes, and placement of both levels on the planned floorplans at 115 MHz.
+Closed: the full-size RTL, the interface specification, the reference model, a twelve-run testbench that passes on the RTL and the netlists of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), coverage in CI, the constraints for both modes, the first full pass of both levels to GDS, the channel's first full sign-off run with LVS clean, and the project's own checks, each shown failing on a bad input.
 
-Open:
+Open, each with its figure in `signoff/pending` or in the design review:
 
-- The top's global route overflows over the corner-turn SRAM row (runs/top_cts_grt_trial.rst); the top strip's floorplan has to change.
-- The channel's detailed route, GDS, views and first full sign-off run; its shift-mode clocking misses the 0.5 ns partition skew (DR-10).
-- The top's shift-mode place check fails on the partitions' pins, because the channel has only a functional timing view so far.
-- Flat timing, IR drop, TopMetal2 spacing on a final layout, and `make signoff`.
+- Channel setup on the FIFO read path (-1.309 ns at the slow corner). The plan allows `FIFO_DEPTH` 16, which halves the read multiplexer; that is the last RTL change in view, so the RTL is not frozen yet.
+- The routed ECO's second route left min-area faults on Metal2 to Metal4 and 4 antenna nets, although the flow's own route before it passes the routing check.
+- Shift-mode clocking: the ADC-domain flops arrive about 1.1 ns after the core flops (DR-10), which breaks the partition skew and the shift output hold.
+- clk_core insertion at the top with the routed channel, about 5.3 ns against 5.1 ns (review row F-1), and the top built so far with the placed channel's views.
+- At the top: setup on the corner turn's SRAM write data, capacitance on the register read-data bus, the ADC port buffers that the floorplan took out, Metal1 rails cut off in the gap between two SRAMs (`runs/signoff_first_pass.rst`).
+- The outline: partitions of 853.44 by 1,330 um in the 3,600 by 1,800 um die would give 52.02% (estimate), to be computed again from the next routed channel before it is frozen.
