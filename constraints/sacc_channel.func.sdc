@@ -81,3 +81,13 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_cl
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk]
+
+# readout row settings
+# The shift and the empty-row flag are loaded at row_start and then hold for
+# the whole row, and the first read data reach the scaled registers four
+# cycles later. An assertion in chan_readout checks in every bench run that
+# both are stable for two cycles before each load, so the shifter has two.
+set row_settings [get_cells {u_readout/shift* u_readout/empty_row*}]
+set scaled_registers [get_cells {u_readout/even_scaled* u_readout/odd_scaled*}]
+set_multicycle_path 2 -setup -from $row_settings -to $scaled_registers
+set_multicycle_path 1 -hold -from $row_settings -to $scaled_registers

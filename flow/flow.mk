@@ -146,7 +146,7 @@ $(channel_WORK)/grt.done: $(channel_WORK)/grt.digest
 	cp $< $@
 
 $(channel_WORK)/route.digest: $(channel_WORK)/grt.done flow-always
-	$(call digest,$@,$< $(FLOW_DIR)/scripts/channel_route_repair.tcl,)
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/channel_route_repair.tcl $(FLOW_DIR)/scripts/channel_extract.tcl,)
 
 # Detailed route, then the flow's own diode repair, which routes again only
 # the nets that it changes, then repair on extracted wires and fill in the

@@ -285,6 +285,15 @@ module chan_readout (
 
     assign readout_active = row_start | active;
 
+    // The row settings reach the scaled registers on a two-cycle path in the
+    // channel's constraints, so they must not change in the cycle before a load.
+    always @(posedge clk) begin
+        if (rst_n && tag2_valid) begin
+            assert (shift == $past(shift) && empty_row == $past(empty_row))
+                else $error("chan_readout: row settings changed one cycle before the scaled registers load");
+        end
+    end
+
     // Trace control starts no row while one is being read out
     always @(posedge clk) begin
         if (rst_n) begin

@@ -75,10 +75,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 # Repair keeps the strip buffers, without which a net runs over the SRAMs.
 export SKIP_BUFFER_REMOVAL = 1
-# Slew and capacitance are repaired 10% inside their limits, which sign-off
-# reads on the extracted wires.
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# Slew and capacitance are repaired 20% inside their limits, which sign-off
+# reads on the extracted wires. At 10% two strip nets of run R3 were still
+# 0.1% over.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # scan chains: clock root and its scan port numbers
 export SCAN_CHAINS = adc_clk {0 1 2} clk_core {3 4 5}

@@ -7,16 +7,21 @@
 # changed. This runs in the routing session, because a new session cannot
 # read the routed wires back (DRT-1010 on the jogs at off-grid SRAM pins).
 
-# Extraction at sign-off's scaling: capacitance times 1.12 slow, 0.89 fast
-define_process_corner -ext_model_index 0 X
-proc read_extraction {} {
-    foreach {corner factor} {slow 1.12 fast 0.89} {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        adjust_rc -cc_factor $factor -gndc_factor $factor
-        write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
-    }
+# Extraction at sign-off's scaling: capacitance times 1.12 slow, 0.89 fast.
+# extract_parasitics drops the router's patch wires from the database that it
+# reads (Min_Area faults in the GDS of run R3), so it runs in a second
+# OpenROAD on a copy, and only the SPEF comes back.
+set ::extract_script [file join [file dirname [file normalize [info script]]] channel_extract.tcl]
+proc read_extraction {label} {
+    set copy $::env(RESULTS_DIR)/5_2_route_$label.odb
+    write_db $copy
+    set ::env(EXTRACT_DB) $copy
+    set ::env(EXTRACT_PREFIX) $::env(RESULTS_DIR)/5_2_route_$label
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::extract_script \
+        >& $::env(LOG_DIR)/5_2_route_extract_$label.log
+    file delete $copy
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+        read_spef -corner $corner $::env(EXTRACT_PREFIX)_$corner.spef
     }
 }
 
@@ -31,7 +36,7 @@ proc report_slack {label} {
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-read_extraction
+read_extraction routed
 report_slack extracted
 
 # cells before repair, to find the ones that it adds or resizes
@@ -85,12 +90,19 @@ dict for {name net} $nets {
 utl::info FLW 972 "[dict size $nets] nets routed again"
 global_route -end_incremental
 detailed_route {*}$::all_args
-if {[check_antennas]} {
+
+# Diodes for the rerouted nets. The stage fails on any net still over the
+# antenna rules, since this is the last route.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
     detailed_route {*}$::all_args
 }
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    utl::error FLW 973 "$antenna_nets nets break the antenna rules after the last route"
+}
 
-read_extraction
+read_extraction repaired
 report_slack repaired
 
 # Fill after routing and diodes

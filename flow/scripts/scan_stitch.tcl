@@ -110,6 +110,21 @@ if {[dict size $domains]} {
     utl::error FLW 922 "flops clocked from [dict keys $domains] belong to no scan chain"
 }
 
+# A port buffer beside the pin, between the nets given
+proc port_buffer {bterm name input output} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # stitch
 set scan_enable [inner_input [$block findBTerm scan_en]]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -119,7 +134,14 @@ dict for {port flops} $chains {
     } elseif {[llength $flops] > $::env(SCAN_PLANNED_LENGTH)} {
         utl::warn FLW 924 "chain $port holds [llength $flops] flops, over the planned $::env(SCAN_PLANNED_LENGTH)"
     }
-    set previous [inner_input [$block findBTerm "scan_in\[$port\]"]]
+    set input_port [$block findBTerm "scan_in\[$port\]"]
+    set previous [inner_input $input_port]
+    if {$previous eq [$input_port getNet]} {
+        # An input that the RTL leaves unread got no port buffer either.
+        set inner [odb::dbNet_create $block "scan_in_buffer_${port}_net"]
+        port_buffer $input_port "scan_in_buffer_$port" $previous $inner
+        set previous $inner
+    }
     foreach inst $flops {
         [$inst findITerm SCD] connect $previous
         [$inst findITerm SCE] connect $scan_enable
@@ -138,18 +160,9 @@ dict for {port flops} $chains {
         # Port buffering skipped this port while a tie drove it, and sign-off
         # wants a buffer at every port that switches, so one goes in here.
         set constant [$bterm getNet]
-        set master [[ord::get_db] findMaster sg13g2_buf_2]
-        set buffer [odb::dbInst_create $block $master "scan_out_buffer_$port"]
         set output [odb::dbNet_create $block "scan_out_buffer_${port}_net"]
         $bterm connect $output
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $output
-        set pin [$bterm getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        port_buffer $bterm "scan_out_buffer_$port" $previous $output
     }
     if {[llength [$constant getITerms]] == 1 && [llength [$constant getBTerms]] == 0} {
         set tie [[lindex [$constant getITerms] 0] getInst]
