@@ -2,6 +2,12 @@
 include = "signoff/sacc_top.limits.toml"
 design = "designs/sacc_top.json"
 
+# The kit's extra rules are left out of DRC at this size, as a release run
+# leaves them out over 10,000 cells; with them the deck had not ended after
+# three hours on the first pass's layout.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
 odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"

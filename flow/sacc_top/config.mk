@@ -144,4 +144,7 @@ export CLOCK_BALANCE_TOLERANCE = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.05
+# Hold at the fast corner read 0.061 ns at global route and -0.041 ns at
+# sign-off in run TR2, behind the corner turn's gated clocks, whose leaf
+# wires the estimate takes at Metal5's figures. The margin covers that 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.15

@@ -195,6 +195,50 @@ proc balance_all {sides target} {
     }
 }
 
+# The tree builder gave the root of the small cfg_clk tree 16 loads in run
+# TR2, against the kit's fanout limit of 8. A tree buffer over the limit
+# gets twins on its input net, each taking up to eight of its loads in
+# order of x, so that every load keeps the same depth.
+set max_fanout 8
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set input [[$inst findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+        set name [$inst getName]_split$group
+        set twin [odb::dbInst_create $block [$inst getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $input
+        [$twin findITerm X] connect $net
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $twin setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $twin setPlacementStatus PLACED
+    }
+    utl::info FLW 979 "[$inst getName] split into $groups buffers for [llength $loads] loads"
+}
+detailed_placement
+
 set ::insertion [view_insertion]
 set ::strip_top [ord::dbu_to_microns [[[$block findInst u_chan0] getBBox] yMin]]
 utl::info FLW 974 "partition insertion delay from its view: $::insertion ns"
