@@ -15,7 +15,7 @@ level_reports = $(CHECKS_PROJECT)/build/flow/$(1)/reports/ihp-sg13g2/$(1)/base
 latest_odb = $(firstword $(wildcard $(addprefix $(call level_results,$(1))/,$(2))))
 
 .PHONY: four-state scan-shift hold-buffers clock-tree tm2-spacing checks
-.PHONY: test-checks test-four-state test-scan-shift test-hold-buffers test-clock-tree test-tm2-spacing
+.PHONY: test-checks test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing
 
 four-state:
 	python3 $(CHECKS_DIR)/four_state.py --out $(CHECKS_BUILD)/four_state
@@ -162,6 +162,15 @@ test-clock-tree:
 	    grep -q "$$finding" $(CHECKS_BUILD)/cases/clock_tree.log || { echo "clock_tree missed: $$finding"; exit 1; }; \
 	done
 
+# The channel's registers spread out behind its clock pin, as its timing view says.
+test-clock-tree-view:
+	$(call expect_failure,clock_tree_view,python3 $(CHECKS_DIR)/clock_tree.py wide_block_top \
+	    --verilog $(CHECKS_CASES)/wide_block_view.v \
+	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef $(CHECKS_CASES)/wide_block_view.lef \
+	    --liberty slow:$(CHECKS_CASES)/wide_block_view.lib --liberty fast:$(CHECKS_CASES)/wide_block_view.lib \
+	    --sdc func:$(CHECKS_CASES)/wide_block_view.sdc --out $(CHECKS_BUILD)/cases/clock_tree_view,clk_core skew 0.700 ns in u_chan0)
+	@grep -q "clk_core skew 1.052 ns in all" $(CHECKS_BUILD)/cases/clock_tree_view.log || { echo "clock_tree missed the block's skew"; exit 1; }
+
 test-tm2-spacing:
 	$(call expect_failure,tm2_spacing,$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py --def $(CHECKS_CASES)/close_straps.def \
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef,3.00 um apart over 100.00 um)
@@ -188,4 +197,4 @@ test-hold-by-domain:
 	    $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl,FAIL func slow adc_clk hold -1.687 ns at 2 endpoints)
 	@grep -q "^flat_top,func,slow,clk_core,0.234,0$$" $(CHECKS_BUILD)/cases/hold_by_domain.csv || { echo "hold_by_domain failed clk_core, which keeps hold"; exit 1; }
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-tm2-spacing test-flat-timing test-hold-by-domain
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain

@@ -106,6 +106,9 @@ def main():
             for words in lines:
                 if words[0] == "parasitics" and len(words) == 2:
                     parasitics = words[1]
+                elif words[0] == "inside" and len(words) == 4:
+                    if corner == "slow" and mode == next(iter(modes)):
+                        print(f"{words[1]} stands for registers {words[2]} to {words[3]} ns behind the pin (timing view)")
                 elif words[0] == "sinks" and len(words) == 4 and words[3] == "0":
                     misses.append(f"{mode} {corner}: clock {words[1]} reaches no sink")
                 elif words[0] == "sinks" and len(words) == 8:

@@ -21,6 +21,35 @@ foreach liberty $::env(CLOCK_TREE_LIBERTY) {
     read_liberty $liberty
 }
 
+# A hardened block's clock pin stands for the registers behind it, from
+# the pin's min and max clock tree paths in its timing view.
+set inside {}
+foreach liberty $::env(CLOCK_TREE_LIBERTY) {
+    set stream [open $liberty]
+    set cell ""
+    set pin ""
+    set kind ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            set kind ""
+        } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> kind]} {
+        } elseif {$kind ne "" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+            dict set inside $cell/$pin $kind $value
+            set kind ""
+        }
+    }
+    close $stream
+}
+dict for {key paths} $inside {
+    if {![dict exists $paths min] || ![dict exists $paths max]} {
+        puts "CLOCK_TREE error $key has only one of its min and max clock tree paths"
+        exit 1
+    }
+    puts "CLOCK_TREE inside $key [dict get $paths min] [dict get $paths max]"
+}
+
 if {[info exists ::env(CLOCK_TREE_ODB)]} {
     read_db $::env(CLOCK_TREE_ODB)
 } else {
@@ -88,9 +117,18 @@ foreach clock [all_clocks] {
     foreach pin [dict get $sinks $name] {
         set arrival [get_property $pin arrival_max_rise]
         set pin_name [get_full_name $pin]
-        dict lappend groups all [list $arrival $pin_name]
-        if {[regexp {^(u_chan\d+)/} $pin_name -> partition]} {
-            dict lappend groups $partition [list $arrival $pin_name]
+        set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+        if {[dict exists $inside $key]} {
+            set entries [list [list [expr {$arrival + [dict get $inside $key min]}] $pin_name:earliest_inside] \
+                [list [expr {$arrival + [dict get $inside $key max]}] $pin_name:latest_inside]]
+        } else {
+            set entries [list [list $arrival $pin_name]]
+        }
+        foreach entry $entries {
+            dict lappend groups all $entry
+            if {[regexp {^(u_chan\d+)/} $pin_name -> partition]} {
+                dict lappend groups $partition $entry
+            }
         }
     }
     dict for {group arrivals} $groups {

@@ -104,6 +104,22 @@ if {[llength $partitions] && $core ne ""} {
     }
 }
 
+# Two-cycle path from the readout's row settings inside the partitions, as
+# the channel's func SDC gives it
+if {$mode eq "func"} {
+    foreach partition $partitions {
+        set row_settings [get_cells -quiet "$partition/u_readout/shift* $partition/u_readout/empty_row*"]
+        set scaled_registers [get_cells -quiet "$partition/u_readout/even_scaled* $partition/u_readout/odd_scaled*"]
+        # Without them the paths keep one cycle, which only adds misses.
+        if {[llength $row_settings] == 0 || [llength $scaled_registers] == 0} {
+            puts "$::check: $partition has no readout row settings, so no two-cycle path"
+            continue
+        }
+        set_multicycle_path 2 -setup -from $row_settings -to $scaled_registers
+        set_multicycle_path 1 -hold -from $row_settings -to $scaled_registers
+    }
+}
+
 puts "$::check: $top $mode $corner, [llength $partitions] partitions [join $partitions { }]"
 foreach spef [list $::env(TIMING_SPEF) {*}$partition_spef] {
     set note [file rootname $spef].rc
