@@ -10,11 +10,12 @@ set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Wire RC for repair at global route
-# Sign-off's slow corner takes the extracted capacitance times 1.12, and
-# extraction of the routed channel read more than the estimate on critical
-# nets, so repair here sees the kit's layer values scaled per corner. The
-# fast corner is scaled down, since short nets, which set hold, read less
-# once extracted.
+# Sign-off's slow corner takes the extracted capacitance times 1.12. In run
+# R5a extraction read 1.11 times this stage's estimate over all nets, but
+# 1.30 times on nets over 80 fF and 1.46 times on the strip nets, which
+# carry the readout's paths. The slow corner is therefore repaired on the
+# kit's layer capacitance times 1.6, and the fast corner, where short nets
+# set hold and read less once extracted, on 0.9 times.
 proc scale_layer_rc {corner capacitance resistance} {
     rename ::set_layer_rc ::kit_set_layer_rc
     proc ::set_layer_rc {args} [string map [list CORNER $corner CAP $capacitance RES $resistance] {
@@ -28,7 +29,7 @@ proc scale_layer_rc {corner capacitance resistance} {
     rename ::set_layer_rc ""
     rename ::kit_set_layer_rc ::set_layer_rc
 }
-foreach {corner capacitance resistance} {slow 1.2 1.1 fast 0.9 1.0} {
+foreach {corner capacitance resistance} {slow 1.6 1.1 fast 0.9 1.0} {
     scale_layer_rc $corner $capacitance $resistance
 }
 report_layer_rc -corner slow
@@ -97,7 +98,7 @@ foreach net [$block getNets] {
         continue
     }
 
-    set master [[ord::get_db] findMaster [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_2"}]]
+    set master [[ord::get_db] findMaster [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
     dict for {band members} $groups {
         set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
         while {[$block findInst "strip_split_$index"] ne "NULL" || [$block findNet "strip_split_${index}_net"] ne "NULL"} {

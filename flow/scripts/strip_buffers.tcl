@@ -69,8 +69,10 @@ foreach net [$block getNets] {
     # The buffer stands in the strip at the driver's height, kept inside the
     # column's span so that it lies in the strip and not in a band.
     set y [expr {min(max($driver_y, $column_y0 + $margin), $column_y1 - $margin)}]
+    # A strip net carries 100 to 300 fF once routed. Repair left buf_1 on
+    # such nets at 1.8 ns of slew in run R5a, so a signal starts at buf_4.
     set clock [expr {[$net getSigType] eq "CLOCK"}]
-    set master [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_8" : "sg13g2_buf_1"}]]
+    set master [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
     while {[$block findInst "strip_buffer_$index"] ne "NULL" || [$block findNet "strip_buffer_${index}_net"] ne "NULL"} {
         incr index
     }
