@@ -46,7 +46,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -verbose
+# Buffer removal merges nets, which the incremental global route cannot
+# follow (GRT-0013 in run R6), and it would take out the strip buffers.
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 set changed {}
