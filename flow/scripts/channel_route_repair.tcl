@@ -39,59 +39,74 @@ read_sdc $::env(PROJECT_SDC)
 read_extraction routed
 report_slack extracted
 
-# cells before repair, to find the ones that it adds or resizes
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# One round: repair on the extracted wires, then legalize and route only
+# the changed cells' nets again
+proc repair_round {} {
+    # cells before repair, to find the ones that it adds or resizes
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    # Buffer removal merges nets, which the incremental global route cannot
+    # follow (GRT-0013 in run R6), and it would take out the strip buffers.
+    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        }
+    }
+    utl::info FLW 971 "[dict size $changed] cells added or resized"
+
+    # Only the changed cells move in legalization.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # The nets on changed cells lose their wires and are routed again.
+    set nets {}
+    dict for {name inst} $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 972 "[dict size $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route {*}$::all_args
 }
 
-global_route -start_incremental
-# Buffer removal merges nets, which the incremental global route cannot
-# follow (GRT-0013 in run R6), and it would take out the strip buffers.
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        dict set changed $name $inst
-    }
+# The repair sees estimates on the nets that it changes, so the first round
+# of run R6 came out at -0.179 ns against its own +0.080 ns. Rounds go on
+# on fresh extraction while setup or hold is missed, three at most.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+    repair_round
+    read_extraction round$round
+    report_slack "round $round"
 }
-utl::info FLW 971 "[dict size $changed] cells added or resized"
-
-# Only the changed cells move in legalization.
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        lappend held $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# The nets on changed cells lose their wires and are routed again.
-set nets {}
-dict for {name inst} $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        dict set nets [$net getName] $net
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 972 "[dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
 
 # Diodes for the rerouted nets. The stage fails on any net still over the
 # antenna rules, since this is the last route.
@@ -103,9 +118,6 @@ set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
     utl::error FLW 973 "$antenna_nets nets break the antenna rules after the last route"
 }
-
-read_extraction repaired
-report_slack repaired
 
 # Fill after routing and diodes
 filler_placement $::env(FILL_CELLS)
