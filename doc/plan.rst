@@ -177,7 +177,7 @@ Readout
 
 The readout starts when trace control hands it a finished buffer, with the step number and a flag for a row in which no trace completed, which reads out as zeros. A beat carries positions 4b to 4b+3. The even lane holds positions 4b and 4b+2 at addresses 2b and 2b+1 of its bank, and the odd lane holds 4b+1 and 4b+3 at the same addresses. So one beat takes two reads from each lane, and the readout makes them over two cycles. Read data comes back two cycles after the request through the lane's capture flops. The readout reads port A of the bank that is not being accumulated. The lane's own reads have priority if the two ever meet on one bank, and an assertion checks that they never do.
 
-Each sum becomes ``sat16((sum + r) >>> READOUT_SHIFT)``, where r is 2 to the power (``READOUT_SHIFT`` - 1), or 0 for a shift of 0. It is computed in 33 bits, so the rounding never overflows. The shift, the rounding and the saturation take one pipeline stage each. The rounded value is registered with a flag that says whether it fits in 16 bits, and the saturation is then a 2:1 select in front of the output FIFO. In one stage, rounding and saturation missed setup by 0.76 ns at 120 endpoints in the first full sign-off run (``u_readout/even_scaled[1]`` to ``queue_lower[7]``). With a shift of 4, a sum of 1,000 gives 63 and a sum of -1,000 gives -62, since -62.5 rounds up. A sum of 2^31 - 1 saturates to 32,767 at any shift up to 16.
+Each sum becomes ``sat16((sum + r) >>> READOUT_SHIFT)``, where r is 2 to the power (``READOUT_SHIFT`` - 1), or 0 for a shift of 0. It is computed in 33 bits, so the rounding never overflows. The shift, the rounding and the saturation take one pipeline stage each. The rounded value is registered with a flag that says whether it fits in 16 bits, and the saturation is then a 2:1 select in front of the output FIFO. In one stage, rounding and saturation missed setup by 0.76 ns at 120 endpoints in the first full sign-off run (``u_readout/even_scaled[1]`` to ``queue_lower[7]``). The shift amount and the empty-row flag are loaded when the row starts and hold for the whole row, while the first read data reach the scaled registers four cycles later. The path from these two settings through the shifter to the scaled registers therefore has two cycles in the functional constraints, and an assertion in ``chan_readout`` checks in every bench run that neither setting changed in the cycle before a load of the scaled registers. Without it the path missed setup by 0.809 ns in run R3, where the shifter's select lines were buffered across the west strip to cells in both lane bands. With a shift of 4, a sum of 1,000 gives 63 and a sum of -1,000 gives -62, since -62.5 rounds up. A sum of 2^31 - 1 saturates to 32,767 at any shift up to 16.
 
 Beats go into a small output FIFO of four beats, and reads are only started when the FIFO has room for all that is in flight. The row port uses credits instead of valid/ready, as specified in Mbabane-SACC interface, Row port of sacc_channel.
 

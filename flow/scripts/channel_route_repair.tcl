@@ -50,6 +50,9 @@ proc repair_round {} {
     }
 
     global_route -start_incremental
+    # Slew and capacitance first: a 485 um north-band net of run R6 read
+    # 2.62 ns of slew at sign-off, past the limit of 2.507 ns.
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     # Buffer removal merges nets, which the incremental global route cannot
     # follow (GRT-0013 in run R6), and it would take out the strip buffers.
     repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal -verbose
@@ -100,12 +103,18 @@ proc repair_round {} {
 
 # The repair sees estimates on the nets that it changes, so the first round
 # of run R6 came out at -0.179 ns against its own +0.080 ns. Rounds go on
-# on fresh extraction while setup or hold is missed, three at most.
+# on fresh extraction while setup, hold, slew or capacitance is missed,
+# three at most.
+proc missed {} {
+    return [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
+        || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+}
 for {set round 1} {$round <= 3} {incr round} {
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+    if {![missed]} break
     repair_round
     read_extraction round$round
     report_slack "round $round"
+    utl::info FLW 977 "round $round: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # Diodes for the rerouted nets. The stage fails on any net still over the
