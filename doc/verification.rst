@@ -37,7 +37,7 @@ Each run is one entry of the bench's plusargs, and all twelve together take abou
    * - ``+test=registers``
      - the register map, reset values, unmapped addresses, write-to-clear counters, the sequencer's holdoff before a new step, a continuous sweep across step 63 with ``TRACES_PER_STEP`` at 0 while every ADC is held in reset with its clock stopped, and a test-mode phase in which clk_core clocks every domain with the ADC clocks and cfg_clk stopped
 
-Checks in every run: the stream rules on all three streams, each spectrum's 16 beats consecutive, no synthesizer retune while any trace is being recorded (the ADC model's data depends on ``synth_step``), and a trace start within the two ADC edges that Mbabane-SACC interface, Trigger alignment allows. The RTL's assertions (no read and write of one two-port SRAM address in a cycle, no lane contribution on the bank that the readout reads, one row waiting at most, no read and write of one corner-turn bank in a cycle, a free reorder slot for every beat, room in the row arbiter for every beat) are active in every run. All runs also pass from an all-ones and from a random start state.
+Checks in every run: the stream rules on all three streams, each spectrum's 16 beats consecutive, no synthesizer retune while any trace is being recorded (the ADC model's data depends on ``synth_step``), and a trace start within the two ADC edges that Mbabane-SACC interface, Trigger alignment allows. The RTL's assertions (no read and write of one two-port SRAM address in a cycle, no lane contribution on the bank that the readout reads, one row waiting at most, no read and write of one corner-turn bank in a cycle, a free reorder slot for every beat, room in the row arbiter for every beat, and the readout's row settings unchanged in the cycle before the scaled registers load, which is the proof of the readout's two-cycle path in the channel's constraints) are active in every run. All runs also pass from an all-ones and from a random start state.
 
 Figures
 -------

@@ -15,7 +15,7 @@ level_reports = $(CHECKS_PROJECT)/build/flow/$(1)/reports/ihp-sg13g2/$(1)/base
 latest_odb = $(firstword $(wildcard $(addprefix $(call level_results,$(1))/,$(2))))
 
 .PHONY: four-state scan-shift hold-buffers clock-tree tm2-spacing checks
-.PHONY: test-checks test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing
+.PHONY: test-checks test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-readout-assertion
 
 four-state:
 	python3 $(CHECKS_DIR)/four_state.py --out $(CHECKS_BUILD)/four_state
@@ -197,4 +197,18 @@ test-hold-by-domain:
 	    $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl,FAIL func slow adc_clk hold -1.687 ns at 2 endpoints)
 	@grep -q "^flat_top,func,slow,clk_core,0.234,0$$" $(CHECKS_BUILD)/cases/hold_by_domain.csv || { echo "hold_by_domain failed clk_core, which keeps hold"; exit 1; }
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain
+# The readout's row-settings assertion, on which the two-cycle path in the
+# channel's constraints rests. The bench's second row_start trips the
+# row_start assertion a cycle earlier, so the run is allowed two errors and
+# stops at the second.
+READOUT_BENCH = $(CHECKS_BUILD)/cases/readout_settings
+
+test-readout-assertion:
+	@rm -rf $(READOUT_BENCH) && mkdir -p $(READOUT_BENCH)
+	@verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --top-module readout_settings_tb \
+	    --Mdir $(READOUT_BENCH) -o readout_settings_tb $(CHECKS_PROJECT)/rtl/chan_readout.sv \
+	    $(CHECKS_PROJECT)/tests/cases/readout_settings_tb.sv > $(READOUT_BENCH)/build.log 2>&1 || \
+	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
+	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
+
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion
