@@ -150,12 +150,12 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-4
      - In run R3 the 90.19 um north band has 70,442 um2 of rows and 61,906 um2 of cells (87.9%), and about 960 cells of its units stand below it (439 of trace control, 438 of the binner, 83 of the FIFO), so their nets climb the west strip. The south band is 83.3% full and the lane bands 62 to 64%.
      - high
-     - Open. The band heights are to be set from their units' area at a routable density (about 140 to 150 um for the north band) and the outline derived again.
-     - ``scripts/check_floorplan.py`` and the placement of the next channel build.
+     - Answered by run R5b. Lane bands of 59 um, which gave the north band 115.7 um, read -0.523 ns of setup after the tree against +0.105 ns at the R3 heights (R5a), because the readout's shifters then lost their room in the lane bands. The heights stay as in R3. The north band's spill into the south band stays too, and every later build routed with no routing or DRC fault (R5a, R6).
+     - Runs R5a and R5b in the run table, and ``scripts/check_floorplan.py`` on every placement.
    * - RF-5
      - Block-wide clk_core skew: the top's own sinks spread over 3.455 to 4.301 ns at global route, and the partitions add 0.263 ns of spread inside, so the spread over every flop is about 1.1 ns against 0.8 ns. The top's stage check and ``make clock-tree`` count each partition only by its pin or its latest flop.
      - high
-     - Open, with F-2. The check is to count each partition's earliest and latest internal arrival, and the late top leaf is to be rebalanced.
+     - Answered. ``make clock-tree`` counts each partition by its earliest and latest register, the pin's arrival plus the min and max clock tree paths of the channel's view. On the routed top TR2 that reads 0.584 ns of block-wide skew at the slow corner and 0.251 ns at the fast one, and 0.238 ns in each partition, all within the limits. The 1.1 ns came from global-route arrivals.
      - ``make clock-tree LEVEL=sacc_top`` and ``make flat-timing``.
    * - RF-6
      - With the ADC clock mux beside the FIFO's clock gates, the capture flops' clock arrives 1.49 ns after the pin at the slow corner, against the 0.7 ns that the ADC window was planned for. Hold on the ADC inputs is met (+0.24 ns) only through 29 delay cells on the port nets.
@@ -180,7 +180,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-10
      - The route stage prints the router's last antenna count, which comes before the repair hook's own final diode round, and does not fail on a count above zero.
      - low
-     - Open. A check after the last route, which fails the stage on any antenna net.
+     - Answered. The routing stage's last step runs up to three more diode rounds and fails on any net still over the rules (``channel_route_repair.tcl``).
      - Sign-off antenna check (passed on R3).
 
 
