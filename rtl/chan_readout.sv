@@ -286,10 +286,11 @@ module chan_readout (
     assign readout_active = row_start | active;
 
     // The row settings reach the scaled registers on a two-cycle path in the
-    // channel's constraints, so they must not change in the cycle before a load.
+    // channel's constraints. They change only at row_start, so no row may
+    // start while a read is one cycle away from loading them.
     always @(posedge clk) begin
-        if (rst_n && tag2_valid) begin
-            assert (shift == $past(shift) && empty_row == $past(empty_row))
+        if (rst_n) begin
+            assert (!(row_start && tag1_valid))
                 else $error("chan_readout: row settings changed one cycle before the scaled registers load");
         end
     end
