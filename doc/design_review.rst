@@ -160,12 +160,12 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-6
      - With the ADC clock mux beside the FIFO's clock gates, the capture flops' clock arrives 1.49 ns after the pin at the slow corner, against the 0.7 ns that the ADC window was planned for. Hold on the ADC inputs is met (+0.24 ns) only through 29 delay cells on the port nets.
      - medium
-     - Open. Either the capture flops get a short branch at the pin, left out of the balancing, or the ADC window section is written again for about 1.5 ns.
+     - Answered by the second choice. The plan's ADC window section now gives the insertion as built, 1.11 to 1.26 ns behind the partition's pin at the slow corner (run R8), with a hold cell at each of the 30 inputs, and the integration notes give the pins' setup and hold needs from the top's sign-off (run TR4).
      - Sign-off hold on the ADC inputs and the hold-buffer report.
    * - RF-7
      - The outline was taken from run R3, which misses setup at extraction, and the fix for it changes placement, with about 5,300 um2 left before 53%.
      - medium
-     - The plan's Outline section says so, and the outline is to be confirmed on a run that meets timing.
+     - Answered. Run R8 meets timing at sign-off at this outline and these band heights, with 211,167 um2 of cells, 52.1% (``make utilization``).
      - ``make utilization`` on that run.
    * - RF-8
      - The plan gave 765.7 um2 of free core per um of height, which was a figure over a change of 20 um that is not a whole number of rows. It is 810.24 um2, the core's width.
@@ -181,7 +181,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - The route stage prints the router's last antenna count, which comes before the repair hook's own final diode round, and does not fail on a count above zero.
      - low
      - Answered. The routing stage's last step runs up to three more diode rounds and fails on any net still over the rules (``channel_route_repair.tcl``).
-     - Sign-off antenna check (passed on R3).
+     - Sign-off antenna check (passed on R3, R5a, R6 and R8).
 
 
 Checked and found sound in the first readings: the corner-turn bank mapping with one beat a cycle each way, lane addressing at bins 1 and 2, forwarding across FIFO bubbles, the buffer ping-pong with ``chan_free``, the ADC input delays of 8.0 and 1.0 ns, the die fit of that time (4 x 820 + 3 x 30 = 3,370 um of 3,400), the pin counts on every edge, the port budgets, the SRAM read path, the scan chain counts and the IR-drop split. The clk_core insertion estimate was taken as sound then, and F-1 shows it was not.

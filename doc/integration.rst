@@ -67,7 +67,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. No view has been built yet, and the figures that depend on them are marked below as not yet measured.
+The Makefile builds every view from a clean checkout (``make handoff``). The figures below come from the signed-off channel (run R8) and the top built around it (run TR4).
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ The block is signed off for a static IR drop of 3% a rail from its TopMetal2 pin
 ADC port data sheet
 -------------------
 
-Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]``, with the two samples of a word and their overrange flags as specified in Mbabane-SACC interface, Ports of sacc_top. Data is sampled on the rising edge of ``adcN_clk`` by flops placed beside the pins, through a short clock branch.
+Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]``, with the two samples of a word and their overrange flags as specified in Mbabane-SACC interface, Ports of sacc_top. Data is sampled on the rising edge of ``adcN_clk`` by capture flops in the channel's north band, below a port buffer at each pin.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]
    * - corners
      - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), 5% derate, setup uncertainty 0.26 ns, hold uncertainty 50 ps
 
-The figures below are taken from the sign-off timing of the routed block, with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
+The figures below are taken from the sign-off timing of the top (run TR4, with the channel's timing views of run R8), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The clock figures come from ``make clock-tree``, which reads the channel's registers from its timing view, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
 
 .. list-table::
    :header-rows: 1
@@ -194,44 +194,44 @@ The figures below are taken from the sign-off timing of the routed block, with s
      - fast corner
    * - setup needed at the pins (data valid before the edge)
      - 0.05 ns
-     - not yet measured
-     - not yet measured
+     - 0.58 ns
+     - 0.35 ns
    * - hold needed at the pins (data valid after the edge)
      - 0.47 ns
-     - not yet measured
-     - not yet measured
+     - 0.54 ns
+     - 0.31 ns
    * - setup slack against the window
      - 4.45 ns
-     - not yet measured
-     - not yet measured
+     - 3.917 ns
+     - 4.149 ns
    * - hold slack against the window
      - 0.53 ns
-     - not yet measured
-     - not yet measured
+     - 0.460 ns
+     - 0.691 ns
    * - clock insertion to the capture flops, min and max
      - 0.7 ns
-     - not yet measured
-     - not yet measured
+     - 1.32 to 1.47 ns (every ADC-domain register)
+     - 0.57 to 0.65 ns (every ADC-domain register)
    * - clock insertion to any ADC-domain sink, max
      - at most 2.7 ns
-     - not yet measured
-     - not yet measured
+     - 1.466 ns
+     - 0.652 ns
    * - spread of the capture flops' clock arrivals
      -
-     - not yet measured
-     - not yet measured
+     - 0.144 ns (every ADC-domain register)
+     - 0.082 ns (every ADC-domain register)
    * - hold cells on the ADC inputs
      - none
-     - not yet measured
-     - not yet measured
+     - one at each of a channel's 30 inputs, inside the channel
+     - the same cells
    * - input capacitance, data and overrange pins
      -
-     - not yet measured
-     - not yet measured
+     - 2.1 fF (one sg13g2_buf_1 input, wire not counted)
+     - 2.4 fF (the same)
    * - input capacitance, ``adcN_clk``
      -
-     - not yet measured
-     - not yet measured
+     - 3.5 fF (one sg13g2_buf_4 input, wire not counted)
+     - 4.0 fF (the same)
 
 Boundary figures
 ----------------
@@ -246,27 +246,27 @@ Boundary figures
      - ``shift``
    * - clk_core insertion, min, mean and max
      - max 5.1 ns
-     - not yet measured
-     - not yet measured
+     - 2.525 to 3.149 ns slow, 1.097 to 1.371 ns fast (mean not computed)
+     - the same
    * - clk_core skew, block-wide
      - 0.8 ns
-     - not yet measured
-     - not yet measured
+     - 0.625 ns slow, 0.274 ns fast
+     - the same
    * - clk_core skew, within a partition
      - 0.5 ns
-     - not yet measured
-     - not yet measured
+     - 0.251 ns slow, 0.109 ns fast
+     - 0.379 ns slow, 0.171 ns fast
    * - hold slack, slow and fast corner
      - 0
-     - not yet measured
-     - not yet measured
+     - +0.372 ns, +0.101 ns
+     - +0.300 ns, +0.087 ns
    * - power at the typical corner
      -
-     - not yet measured
+     - 131.3 mW, each channel 19.7 mW of it
      -
    * - static IR drop, top and partition
      - 1.5% each
-     - not yet measured
+     - 0.069% and 0.044%
      -
 
-Each figure is filled in from the sign-off run that produced it, and the run is named beside the figure.
+The clock figures come from ``make clock-tree`` on the top of run TR4 (block-wide, with each partition's registers from its timing view) and on the channel of run R8 (within a partition). Hold slack, power and IR drop come from the sign-off runs of TR4 and R8.

@@ -451,7 +451,7 @@ Outline
 
 The outline is fixed at the RTL freeze from the channel's cell area, so that each partition lands at the 52% target. The first full pass (run E1 in the run table) ended with 265,292 um2 of cells at 32 FIFO entries, 56.9% of an 820 by 1,330 um partition, and the plan then proposed a wider partition. The frozen RTL, with 16 entries, is about 20% smaller (run S3), so the partition became lower instead of wider. The width stays at 820 um, since the SRAM column and the 115 um west strip set it. Every band but the north one keeps its height, and the north band, which lost half of the FIFO, gives up the difference.
 
-The height comes from the frozen RTL's global route. At 820 by 1,280 um (run G1) the cells took 209,066 um2, 49.0% of the 426,469 um2 outside the SRAMs. Each um of height adds 810.24 um2 of free core (the core's width), and routing adds about 1% to the global route's area (diodes and the last hold cells), so 52% needs about 209,066 x 1.01 / 0.52 = 406,100 um2. That is 1,254 or 1,255 um of height, and 1,254 um, whose 329 rows leave 405,030 um2 outside the SRAMs, was taken. Run G2 at that size reached global route with 208,734 um2 (51.5%), and the routed channel (run R3) ended at 209,355 um2, 51.7%. R3 misses setup, and the north band is too small for its units (review rows RF-4 and RF-7), so the band heights are to be set again and this outline confirmed on a run that meets timing.
+The height comes from the frozen RTL's global route. At 820 by 1,280 um (run G1) the cells took 209,066 um2, 49.0% of the 426,469 um2 outside the SRAMs. Each um of height adds 810.24 um2 of free core (the core's width), and routing adds about 1% to the global route's area (diodes and the last hold cells), so 52% needs about 209,066 x 1.01 / 0.52 = 406,100 um2. That is 1,254 or 1,255 um of height, and 1,254 um, whose 329 rows leave 405,030 um2 outside the SRAMs, was taken. Run G2 at that size reached global route with 208,734 um2 (51.5%), and the routed channel (run R3) ended at 209,355 um2, 51.7%. R3 missed setup, and lower lane bands, which would have given the north band room, made setup worse (run R5b, review row RF-4). Run R8 meets timing at sign-off at this outline and these band heights with 211,167 um2 of cells, 52.1%, which confirms the outline.
 
 The top keeps its 2:1 die of 3,600 by 1,800 um, and its 849.6 um pitch and 29.6 um channels. The partitions' row still starts 20 um below the north edge, so the strip below them grows from 450 to 526 um.
 
@@ -463,7 +463,7 @@ partition                  820 x 1,330 um          820 x 1,254 um
 channels between them      29.6 um                 29.6 um
 partition pitch            849.6 um                849.6 um
 north band                 169.01 um               90.19 um
-channel utilization        56.9% (run E1)          51.7% (run R3)
+channel utilization        56.9% (run E1)          52.1% (run R8)
 =========================  ======================  ==========================
 
 Power grid
@@ -514,7 +514,7 @@ setup  12.5 - 8.0 - 0.26 - 0.35 + 0.95 L - 1.05 d  4.45 ns
 hold   1.0 - 0.05 + 0.22 + 0.95 d - 1.05 L         0.53 ns
 =====  ==========================================  =====================================
 
-Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The capture flops therefore sit on a short branch right after the clock mux (planned L of 0.7 ns). Beyond about 1.2 ns of L each ADC input would need hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. The path from the capture flops into the FIFO storage is inside the domain's 0.5 ns skew and may need a few hold cells of its own.
+Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The plan put the capture flops on a short branch right after the clock mux (L of 0.7 ns). Beyond about 1.2 ns of L each ADC input needs hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. As built, the capture flops share the domain's balanced tree, and every ADC-domain register sees the clock 1.11 to 1.26 ns after the partition's pin at the slow corner (the channel's timing view, run R8). Each of the 30 ADC inputs therefore starts with a hold cell. At the block's pins, behind the top's port buffers, run TR4 leaves 3.917 ns of setup slack and 0.460 ns of hold slack against the window at the slow corner, and 4.149 and 0.691 ns at the fast corner, so the data must be valid 0.58 ns before and 0.54 ns after the edge at worst. Mbabane-SACC integration notes give the port as built.
 
 Ports
 ~~~~~

@@ -64,7 +64,7 @@ R8 repairs slew and capacitance as well as setup and hold on the extracted wires
    [INFO FLW-0970] round 1 fast: setup 2.625 ns (TNS 0.000), hold 0.063 ns
    [INFO FLW-0977] round 1: 0 slew and 0 capacitance violations
 
-R7 was the same build with one kind of repair fewer, and it was stopped in detailed routing once R8's change was written. R8 was built from a clean folder.
+R7 (4b495c6) started from an empty build folder with one kind of repair fewer, and it was stopped in detailed routing once R8's change was written. R8 reran the routing stage on R7's global route, whose figures equal R6's. The assertion behind the two-cycle path was written again without ``$past`` afterwards (d8af4db), since Icarus cannot compile it. Synthesis of that RTL gives the same netlist as R8's, apart from source line attributes.
 
 ============================  ==============  ==============  ==============
 figure                        R3              R5a             R8

@@ -314,5 +314,77 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (router)
      - 522,420 (27.0% of the top's core)
      - Build of the frozen RTL
+   * - R5a
+     - sacc_channel
+     - 5ad70f2
+     - detailed route, GDS, views
+     - 11,065
+     - -0.807 (sign-off)
+     - -4.797
+     - +0.065 fast (flow)
+     - 0
+     - 0 (sign-off)
+     - 208,908 (51.6%)
+     - Channel timing closure
+   * - R5b
+     - sacc_channel
+     - 5ad70f2, lane bands of 59 um
+     - clock tree, stopped
+     - not kept
+     - -0.523 (after the tree)
+     - not kept
+     - +0.050 fast
+     - not routed
+     - not routed
+     - not kept
+     - Channel timing closure
+   * - R6
+     - sacc_channel
+     - 2c00f35, route again at 877c239
+     - detailed route, GDS, views
+     - 11,096
+     - -0.179 (sign-off)
+     - -0.510
+     - +0.063 fast (flow)
+     - 0
+     - 0 (sign-off)
+     - 210,808 (52.0%)
+     - Channel timing closure
+   * - R8
+     - sacc_channel
+     - e0e33bb
+     - detailed route, GDS, views, sign-off PASS
+     - 11,102
+     - +0.213 (sign-off)
+     - 0
+     - +0.069 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 211,167 (52.1%)
+     - Channel timing closure
+   * - TR3
+     - sacc_top
+     - 593f98d, R3's routed channel views, TR2's placement
+     - detailed route, not finished
+     - not kept
+     - -0.113 (global route)
+     - -0.113
+     - +0.097 fast (global route)
+     - 0
+     - 0 (router)
+     - not kept
+     - Top hold, fanout and DRC
+   * - TR4
+     - sacc_top
+     - 4b495c6, R6's routed channel views, TR2's placement
+     - detailed route, GDS with R8's channel
+     - 27,553
+     - +0.600 (sign-off)
+     - 0
+     - +0.087 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 539,281 (27.9% of the top's core)
+     - Top hold, fanout and DRC
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
