@@ -186,6 +186,6 @@ The plan was reviewed before the RTL was written, by reading it against the requ
 
 Checked and found sound in the first readings: the corner-turn bank mapping with one beat a cycle each way, lane addressing at bins 1 and 2, forwarding across FIFO bubbles, the buffer ping-pong with ``chan_free``, the ADC input delays of 8.0 and 1.0 ns, the die fit of that time (4 x 820 + 3 x 30 = 3,370 um of 3,400), the pin counts on every edge, the port budgets, the SRAM read path, the scan chain counts and the IR-drop split. The clk_core insertion estimate was taken as sound then, and F-1 shows it was not.
 
-Checked and found sound in the reading of the floorplan change: the 2:1 die and its 439 um strip, channel widths of 29.6 and 29.76 um on whole tracks, the pin counts on the new edges, the strip's fill of about 39% outside the SRAM row, the port budgets over the longer distances (the trigger to u_chan3 needs about 3.4 ns of buffered wire of the 7.4 ns left), the ADC window without a port buffer (hold stays positive up to about 1.16 ns of clock insertion), the power grid's drop per strap, and the hold-buffer budgets. The sign-off command still asks for a buffer at every port, so the ADC port buffers are listed as open in ``signoff/pending``.
+Checked and found sound in the reading of the floorplan change: the 2:1 die and its 439 um strip, channel widths of 29.6 and 29.76 um on whole tracks, the pin counts on the new edges, the strip's fill of about 39% outside the SRAM row, the port budgets over the longer distances (the trigger to u_chan3 needs about 3.4 ns of buffered wire of the 7.4 ns left), the ADC window without a port buffer (hold stays positive up to about 1.16 ns of clock insertion), the power grid's drop per strap, and the hold-buffer budgets. The sign-off command still asks for a buffer at every port, so the ADC ports got their buffers back (run TR2), and hold at them is met through the channel's own hold cells (RF-6).
 
 Checked and found sound in the reading of the freeze changes: FIFO order, drops and their count, the full boundary, pointer and select wrap and resets in mid-traffic at 8, 16 and 32 entries and at ADC clocks faster than clk_core; the select assertion, which fires on a forced wrong select; the readout's values against ``sat16((sum + r) >>> READOUT_SHIFT)`` at shifts 0, 31 and random, with the extreme sums; ``row_valid`` only two cycles after a credit; ``readout_active`` and ``chan_free`` against the last beat; and no unknown value on the new registers after reset.

@@ -583,4 +583,6 @@ RTL freeze
 
 The RTL is frozen. The last changes were the two channel changes that the first full sign-off run asked for, each given with its report line above: ``FIFO_DEPTH`` 16 with a one-hot read select, and the registered rounding in the readout. From here on, a change of function or timing is made as an ECO, with the RTL and its tests patched from ``eco/`` on a copy, so that the frozen design still rebuilds.
 
+One assertion has been added to ``chan_readout`` since, for the two-cycle path from the readout's row settings (see Readout). It changes no logic, and synthesis still gives 8,040 cells.
+
 The top's worst path in that run, from the corner turn's skid to the SRAM write data (-2.141 ns), is left to the layout. It has five logic levels, and the report shows it lost to weak buffers on long wires. A register in front of each corner-turn SRAM would add 75 to 172 flops to the top's clk_core chains, which already hold 497 to 499 of the 500 flops allowed on each of the nine chains that the scan ports give them.

@@ -21,7 +21,7 @@ TR3 was built against R3's channel views to try the two changes, and reached glo
 Sign-off of TR4
 ---------------
 
-``signoff run signoff/sacc_top.toml --record`` on TR4 with R8's channel passed every check but one, in 30 minutes:
+The first ``signoff run signoff/sacc_top.toml --record`` on TR4 with R8's channel passed every check but one, in 30 minutes:
 
 .. code-block:: text
 
@@ -31,7 +31,7 @@ Sign-off of TR4
    FAIL  levels       0 of 1 items passed
          fail sacc_channel: build/signoff/sacc_channel/report.json says PASS, but changed since: rtl/chan_readout.sv
 
-The channel's passing run had been made before the readout's assertion was written again without ``$past``. TOP_FINAL_RUN
+The channel's passing run had been made before the readout's assertion was written again without ``$past``. The channel's sign-off was run again on that RTL (``SIGNOFF PASS sacc_channel: 27 passed``), and then the top's, also with ``--record``, which ended ``SIGNOFF PASS sacc_top: 29 passed`` in 30 minutes (DRC 1,618 s). runs/signoff.csv holds the figures of these two runs.
 
 ======================  ==================  ==================
 figure                  TR2                 TR4

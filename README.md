@@ -4,7 +4,7 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 <img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
-Both levels pass the sign-off command. The RTL is frozen, and both levels are built from it to GDS at the outline of the RTL freeze: 820 by 1,254 um partitions in a 3,600 by 1,800 um die. The channel's run (R8) ends SIGNOFF PASS with 27 checks passed, and the top's run (TR4, around R8's channel) passes every check. The project's own checks pass on both. `make signoff` has not yet run end to end from a clean checkout, and the top's final sign-off run is recorded in `runs/top_closure.rst`. The runs are recorded in `runs/channel_closure.rst` and `runs/top_closure.rst`, with the run table in `runs/runs.rst`.
+Both levels pass the sign-off command. The RTL is frozen, and both levels are built from it to GDS at the outline of the RTL freeze: 820 by 1,254 um partitions in a 3,600 by 1,800 um die. The channel's recorded run (R8) ends SIGNOFF PASS with 27 checks passed, and the top's recorded run (TR4, around R8's channel) ends SIGNOFF PASS with 29. The project's own checks pass on both levels. `make signoff` has not yet run end to end from a clean checkout, so the block is signed off run by run and not by one rebuild. The runs are recorded in `runs/channel_closure.rst` and `runs/top_closure.rst`, with the run table in `runs/runs.rst` and the recorded figures in `runs/signoff.csv`.
 
 ## Targets and measured results
 
