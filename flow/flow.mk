@@ -32,6 +32,12 @@ CHANNEL_VERILOG ?= $(call design_files,sacc_channel)
 TOP_VERILOG ?= $(call design_files,sacc_top)
 CHANNEL_ABSTRACT = $(FLOW_BUILD)/sacc_channel/abstract
 
+# $(call mode_views,MODE): the channel's views for a top session in MODE,
+# as a shell word. The shift views time the partitions' ADC-domain pins on
+# clk_core, as their clock muxes do in test mode. The channel's own
+# sessions read no CHANNEL_VIEWS.
+mode_views = CHANNEL_VIEWS=$(or $(CHANNEL_VIEWS),$(CHANNEL_ABSTRACT))$$([ $(1) = shift ] && echo /shift)
+
 # $(call level,LEVEL,SHORT,RTL,UPSTREAM): synth-SHORT and place-SHORT for one level,
 # with SHORT_PLACE_HOOKS as the placement's own scripts.
 # Synthesis prints its cell counts. Placement runs through timing repair, then
@@ -65,7 +71,8 @@ $$($(2)_WORK)/place.done: $$($(2)_WORK)/place.digest
 	@status=0; \
 	for mode in func shift; do \
 	    $$($(2)_ORFS) run RUN_SCRIPT=$$(FLOW_DIR)/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_$$$$mode \
-	        CHECK_MODE=$$$$mode CHECK_SDC=$$(PROJECT_DIR)/constraints/$(1).$$$$mode.sdc || status=1; \
+	        CHECK_MODE=$$$$mode CHECK_SDC=$$(PROJECT_DIR)/constraints/$(1).$$$$mode.sdc \
+	        $$(call mode_views,$$$$mode) || status=1; \
 	done; \
 	openroad -python -no_splash $$(PROJECT_DIR)/scripts/check_floorplan.py $(1) $$($(2)_CONFIG) \
 	    --odb $$($(2)_RESULTS)/3_place.odb || status=1; \
@@ -197,14 +204,19 @@ else
 endif
 
 $(FLOW_BUILD)/sacc_channel/abstract.digest: $(CHANNEL_VIEW_SOURCE) flow-always
-	$(call digest,$@,$< $(FLOW_DIR)/scripts/abstract.tcl,$(CHANNEL_VIEW_STAGE))
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/abstract.tcl $(channel_SDC),$(CHANNEL_VIEW_STAGE))
 
 $(FLOW_BUILD)/sacc_channel/abstract.done: $(FLOW_BUILD)/sacc_channel/abstract.digest
 	rm -rf $(CHANNEL_ABSTRACT)
 	for corner in slow typ fast; do \
 	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT) CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) || exit 1; \
+	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT) CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) \
+	        CHANNEL_VIEW_MODE=func || exit 1; \
+	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_shift_$$corner \
+	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT)/shift CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) \
+	        CHANNEL_VIEW_MODE=shift PROJECT_SDC=$(PROJECT_DIR)/constraints/sacc_channel.shift.sdc || exit 1; \
 	done
+	cp $(CHANNEL_ABSTRACT)/sacc_channel.lef $(CHANNEL_ABSTRACT)/shift/
 	cp $< $@
 
 .PHONY: abstract-channel

@@ -140,13 +140,15 @@ handoff_copies = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v \
 
 HANDOFF_COPIES_sacc_channel = $(call handoff_copies,sacc_channel,$(channel_RESULTS)) \
     sacc_channel.lef=$(CHANNEL_ABSTRACT)/sacc_channel.lef \
-    $(foreach corner,$(VIEW_CORNERS),sacc_channel_$(corner).lib=$(CHANNEL_ABSTRACT)/sacc_channel_$(corner).lib)
+    $(foreach corner,$(VIEW_CORNERS),sacc_channel_$(corner).lib=$(CHANNEL_ABSTRACT)/sacc_channel_$(corner).lib) \
+    $(foreach corner,$(VIEW_CORNERS),sacc_channel_shift_$(corner).lib=$(CHANNEL_ABSTRACT)/shift/sacc_channel_$(corner).lib)
 HANDOFF_COPIES_sacc_top = $(call handoff_copies,sacc_top,$(TOP_ROUTE_RESULTS))
 
 # The top's LEF and Liberty are written here, and need these files
-HANDOFF_WRITTEN_sacc_top = sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib)
+HANDOFF_WRITTEN_sacc_top = sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
 HANDOFF_NEEDS_sacc_top = sacc_top.lef=$(TOP_FINAL).odb sacc_top.lib=$(TOP_FINAL).spef \
-    $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib=$(TOP_ROUTE_VIEWS)/sacc_channel_$(corner).lib)
+    $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib=$(TOP_ROUTE_VIEWS)/sacc_channel_$(corner).lib \
+        sacc_top_shift_$(corner).lib=$(TOP_ROUTE_VIEWS)/shift/sacc_channel_$(corner).lib)
 
 # The channel's views must come from its routed database as it is now.
 define HANDOFF_VIEWS_sacc_channel
@@ -155,14 +157,18 @@ define HANDOFF_VIEWS_sacc_channel
 	    { echo "handoff: the channel's views are not those of its routed database (make abstract-channel CHANNEL_VIEW_STAGE=routed)"; exit 1; }
 endef
 
-# One corner a session, as for the channel's views: with several corners
-# loaded, every view gets the slow corner's clock-to-output.
+# One corner and one mode a session, as for the channel's views: with
+# several corners loaded, every view gets the slow corner's clock-to-output.
+# The shift views are timed with the channel's shift views.
 define HANDOFF_VIEWS_sacc_top
 	@mkdir -p $(HANDOFF)/work
 	@printf '%s\n' "$$TOP_VIEWS_TCL" > $(HANDOFF)/work/sacc_top_views.tcl
 	for corner in $(VIEW_CORNERS); do \
 	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(HANDOFF)/work/sacc_top_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top || exit 1; \
+	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_$$corner || exit 1; \
+	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(HANDOFF)/work/sacc_top_views.tcl RUN_LOG_NAME_STEM=handoff_shift_$$corner \
+	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_shift_$$corner \
+	        PROJECT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc $(call mode_views,shift) || exit 1; \
 	done
 endef
 
@@ -179,8 +185,8 @@ read_sdc $$::env(PROJECT_SDC)
 source $$::env(PLATFORM_DIR)/setRC.tcl
 read_spef $$::env(RESULTS_DIR)/6_final.spef
 
-write_timing_model -library_name sacc_top_$$::env(CORNERS) $$::env(VIEWS_DIR)/sacc_top_$$::env(CORNERS).lib
-if {$$::env(CORNERS) eq "slow"} {
+write_timing_model -library_name $$::env(VIEW_NAME) $$::env(VIEWS_DIR)/$$::env(VIEW_NAME).lib
+if {$$::env(VIEW_NAME) eq "sacc_top_slow"} {
     write_abstract_lef -bloat_occupied_layers $$::env(VIEWS_DIR)/sacc_top.lef
 }
 endef

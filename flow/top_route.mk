@@ -3,9 +3,7 @@
 # variables it uses. Each stage runs the top's stage checks in both modes
 # and keeps their figures in reports/.../STAGE_MODE.rpt.
 #
-# The clock tree starts from the placed database as it stands, since the
-# top's placement checks still fail in shift (the partition has only a
-# functional view). TOP_ROUTE_WORK runs the stages in another folder.
+# TOP_ROUTE_WORK runs the stages in another folder.
 
 TOP_ROUTE_WORK ?= $(top_WORK)
 TOP_ROUTE_CORES ?= 4
@@ -24,7 +22,7 @@ define top_checks
 	for mode in func shift; do \
 	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_stage_checks.tcl RUN_LOG_NAME_STEM=$(basename $(1))_checks_$$mode \
 	        CHECK_MODE=$$mode CHECK_SDC=$(PROJECT_DIR)/constraints/sacc_top.$$mode.sdc \
-	        CHECK_DB=$(1) CHECK_PARASITICS=$(2) $(3) || status=1; \
+	        CHECK_DB=$(1) CHECK_PARASITICS=$(2) $(3) $(call mode_views,$$mode) || status=1; \
 	done
 endef
 
@@ -38,7 +36,7 @@ $(TOP_ROUTE_WORK)/cts.done: $(TOP_ROUTE_WORK)/cts.digest
 	$(TOP_ROUTE_ORFS) clean_cts
 	$(TOP_ROUTE_ORFS) do-cts
 	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
-	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc
+	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc $(call mode_views,shift)
 	@$(call top_checks,4_cts.odb,placement); \
 	VIEW_DB=$(TOP_ROUTE_RESULTS)/4_cts.odb VIEW_DEF=$(TOP_ROUTE_RESULTS)/4_cts_clock.def \
 	    openroad -no_init -threads 1 -exit $(FLOW_DIR)/scripts/top_clock_view.tcl > $(TOP_ROUTE_LOGS)/4_cts_clock.log 2>&1 || status=1; \

@@ -1,5 +1,5 @@
-# Views of the channel for the top: Liberty at one corner per session,
-# since a session with several corners gives every view the slow
+# Views of the channel for the top: Liberty at one corner and one mode per
+# session, since a session with several corners gives every view the slow
 # clock-to-output, and the LEF once
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,13 +23,22 @@ if {$stage eq "routed"} {
     estimate_parasitics -placement
 }
 
+# The shift view has the ADC-domain pins on clk_core, which the clock mux
+# gives them in test mode. It has the same file name in a folder of its own,
+# so that the top's shift checks and repair need only another CHANNEL_VIEWS.
+set mode $::env(CHANNEL_VIEW_MODE)
+switch $mode {
+    func { set library sacc_channel_$::env(CORNERS) }
+    shift { set library sacc_channel_shift_$::env(CORNERS) }
+    default { utl::error FLW 962 "CHANNEL_VIEW_MODE is $mode, not func or shift" }
+}
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name sacc_channel_$::env(CORNERS) $::env(ABSTRACT_DIR)/sacc_channel_$::env(CORNERS).lib
+write_timing_model -library_name $library $::env(ABSTRACT_DIR)/sacc_channel_$::env(CORNERS).lib
 
 # The LEF blocks every layer of the partition over its whole outline. The
 # blockage then does not depend on how far routing has got, so the top can
 # be built against the views of an earlier stage and keep the same LEF.
-if {$::env(CORNERS) eq "slow"} {
+if {$mode eq "func" && $::env(CORNERS) eq "slow"} {
     set lef_file $::env(ABSTRACT_DIR)/sacc_channel.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 

@@ -37,14 +37,18 @@ hold-buffers:
 	@test -n "$(ODB)" || { echo "hold-buffers: $(LEVEL) has no placed database"; exit 1; }
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB)
 
-# The top is timed with the channel's views until its flat run is set up.
+# The top is timed with the channel's views of each mode. In shift the
+# partition's earliest and latest registers include its ADC-domain flops,
+# which the test clock reaches through their clock mux.
+CHECKS_CHANNEL_VIEWS = $(CHECKS_PROJECT)/build/flow/sacc_channel/abstract
 clock-tree: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb 5_route.odb 4_cts.odb)
 clock-tree:
 	@test -n "$(ODB)" || { echo "clock-tree: $(LEVEL) has no database with a clock tree"; exit 1; }
 	python3 $(CHECKS_DIR)/clock_tree.py $(LEVEL) --odb $(ODB) \
 	    --out $(CHECKS_BUILD)/clock_tree/$(LEVEL) \
 	    $(if $(filter sacc_top,$(LEVEL)),$(foreach corner,slow fast, \
-	        --liberty $(corner):$(CHECKS_PROJECT)/build/flow/sacc_channel/abstract/sacc_channel_$(corner).lib))
+	        --liberty func:$(corner):$(CHECKS_CHANNEL_VIEWS)/sacc_channel_$(corner).lib \
+	        --liberty shift:$(corner):$(CHECKS_CHANNEL_VIEWS)/shift/sacc_channel_$(corner).lib))
 
 # The top carries the chip's TopMetal2 grid: its GDS once there is one.
 tm2-spacing: TM2_INPUT ?= $(or $(call latest_odb,sacc_top,6_final.gds),$(call latest_odb,sacc_top,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb))

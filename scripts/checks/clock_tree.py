@@ -41,7 +41,14 @@ def session(args, mode, sdc, corner, out):
     cells, memory_suffix = CORNERS[corner]
     liberty = [kit / "lib" / cells] + [sram / "lib" / f"{name}_{memory_suffix}" for name in
                                        ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")]
-    liberty += [pathlib.Path(entry.split(":")[1]) for entry in args.liberty if entry.split(":")[0] == corner]
+    for entry in args.liberty:
+        fields = entry.split(":")
+        if len(fields) == 2:
+            fields.insert(0, mode)
+        if len(fields) != 3:
+            stop(f"--liberty {entry} is neither CORNER:FILE nor MODE:CORNER:FILE")
+        if fields[0] == mode and fields[1] == corner:
+            liberty.append(pathlib.Path(fields[2]))
     for path in liberty:
         if not path.is_file():
             stop(f"missing Liberty {path}")
@@ -76,7 +83,7 @@ def main():
     source.add_argument("--odb", help="database after clock tree synthesis")
     source.add_argument("--verilog", nargs="+", help="netlists, the level's and those of its blocks")
     parser.add_argument("--lef", nargs="*", default=[])
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER:FILE, such as a block's timing view")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER:FILE or MODE:CORNER:FILE, such as a block's timing view")
     parser.add_argument("--spef", action="append", default=[], help="CORNER:FILE or CORNER:FILE:INSTANCE")
     parser.add_argument("--sdc", action="append", default=[], help="MODE:FILE, in place of constraints/LEVEL.MODE.sdc")
     parser.add_argument("--out", required=True)
