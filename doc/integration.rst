@@ -80,7 +80,7 @@ The Makefile builds every view from a clean checkout (``make handoff``). The fig
    * - LEF
      - outline, signal pins, TopMetal2 supply pins and obstructions on every layer up to TopMetal1
    * - Liberty
-     - timing model of the block in ``func`` mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session with that corner alone
+     - timing models of the block in ``func`` and in ``shift`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session with that mode and corner alone (``sacc_top_CORNER.lib`` and ``sacc_top_shift_CORNER.lib``)
    * - netlist
      - final Verilog of ``sacc_top`` and ``sacc_channel`` with scan stitched
    * - SPEF
@@ -93,6 +93,8 @@ The Makefile builds every view from a clean checkout (``make handoff``). The fig
      - the frozen RTL, for simulation of the block in the chip testbench
 
 The Liberty model is written from an SDC without the clock port's driving cell, so that the cell's delay is not counted into every arc a second time. The SRAM timing inside the views rests on the kit's SRAM Liberty.
+
+A ``shift`` model is needed because the clock muxes change the picture. In ``shift`` the ADC and cfg_clk registers are clocked from ``clk_core``, so the ``adcN_data`` and scan pins of the ADC-domain chains are timed against ``clk_core`` there, and ``adcN_clk`` has no arc. The functional model cannot show this. The channel's own views come in the same two modes, and the top's flow reads the ``shift`` ones in its shift-mode checks and hold repair.
 
 Clocks and resets at the boundary
 ---------------------------------

@@ -35,6 +35,8 @@ Figures are from the runs in `runs/runs.rst`. R8 was built from commit e0e33bb a
 
 The own clock-tree check reads nominal extraction, while sign-off scales it by 1.12 at the slow corner, so its insertion figures are slightly low.
 
+The sign-off command takes one Liberty view of a macro for each corner, and the channel's view is the functional one. At the top it therefore times `shift` without the partitions' ADC-domain pins (`adcN_data`, `adcN_ovr` and the scan pins of chains 0 to 2 of each partition), whose flops the test clock reaches through the channel's clock mux. Those paths are timed by `make flat-timing`, which reads the channel's netlist, and by the top flow's shift checks and shift hold repair, which read the channel's `shift` views.
+
 ## Using it
 
 The project needs the installed tools of the chip machine: OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, Yosys with read_slang, Verilator, Python 3, and the `signoff` command, which is the project's sign-off.
@@ -45,7 +47,7 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make bench` | the testbench on the RTL of both levels |
 | `make place-channel`, `make place-top` | a level through placement and timing repair, with the place checks |
 | `make cts-channel`, `make route-channel`, `make gds-channel` | the channel's later stages |
-| `make abstract-channel` | the channel's LEF and Liberty views for the top, one corner per session (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
+| `make abstract-channel` | the channel's LEF and its Liberty views of both modes for the top, one corner and mode per session (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
 | `make cts-top`, `make grt-top`, `make route-top`, `make gds-top` | the top's later stages |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
