@@ -160,7 +160,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-6
      - With the ADC clock mux beside the FIFO's clock gates, the capture flops' clock arrives 1.49 ns after the pin at the slow corner, against the 0.7 ns that the ADC window was planned for. Hold on the ADC inputs is met (+0.24 ns) only through 29 delay cells on the port nets.
      - medium
-     - Answered by the second choice. The plan's ADC window section now gives the insertion as built, 1.11 to 1.26 ns behind the partition's pin at the slow corner (run R8), with a hold cell at each of the 30 inputs, and the integration notes give the pins' setup and hold needs from the top's sign-off (run TR4).
+     - Answered by the second choice. The plan's ADC window section now gives the insertion as built, 1.11 to 1.26 ns behind the partition's pin at the slow corner (run R8), with a hold cell at each of the 30 inputs, and the integration notes give the pins' setup and hold needs from the top's sign-off (run TR5).
      - Sign-off hold on the ADC inputs and the hold-buffer report.
    * - RF-7
      - The outline was taken from run R3, which misses setup at extraction, and the fix for it changes placement, with about 5,300 um2 left before 53%.

@@ -67,7 +67,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (``make handoff``). The figures below come from the signed-off channel (run R8) and the top built around it (run TR4).
+The Makefile builds every view from a clean checkout (``make handoff``). The figures below come from the signed-off channel (run R8, built again without change as R9) and the top built around it by ``make signoff`` (run TR5).
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]
    * - corners
      - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), 5% derate, setup uncertainty 0.26 ns, hold uncertainty 50 ps
 
-The figures below are taken from the sign-off timing of the top (run TR4, with the channel's timing views of run R8), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The clock figures come from ``make clock-tree``, which reads the channel's registers from its timing view, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
+The figures below are taken from the sign-off timing of the top (run TR5, with the channel's timing views of run R9), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The clock figures come from ``make clock-tree``, which reads the channel's registers from its timing view, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +204,8 @@ The figures below are taken from the sign-off timing of the top (run TR4, with t
      - 0.31 ns
    * - setup slack against the window
      - 4.45 ns
-     - 3.917 ns
-     - 4.149 ns
+     - 3.916 ns
+     - 4.148 ns
    * - hold slack against the window
      - 0.53 ns
      - 0.460 ns
@@ -248,11 +248,11 @@ Boundary figures
      - ``shift``
    * - clk_core insertion, min, mean and max
      - max 5.1 ns
-     - 2.525 to 3.149 ns slow, 1.097 to 1.371 ns fast (mean not computed)
+     - 2.528 to 3.150 ns slow, 1.099 to 1.371 ns fast (mean not computed)
      - the same
    * - clk_core skew, block-wide
      - 0.8 ns
-     - 0.625 ns slow, 0.274 ns fast
+     - 0.622 ns slow, 0.272 ns fast
      - the same
    * - clk_core skew, within a partition
      - 0.5 ns
@@ -260,15 +260,15 @@ Boundary figures
      - 0.379 ns slow, 0.171 ns fast
    * - hold slack, slow and fast corner
      - 0
-     - +0.372 ns, +0.101 ns
-     - +0.300 ns, +0.087 ns
+     - +0.232 ns, +0.040 ns
+     - +0.228 ns, +0.039 ns
    * - power at the typical corner
      -
      - 131.3 mW, each channel 19.7 mW of it
      -
    * - static IR drop, top and partition
      - 1.5% each
-     - 0.069% and 0.044%
+     - 0.076% and 0.044%
      -
 
-The clock figures come from ``make clock-tree`` on the top of run TR4 (block-wide, with each partition's registers from its timing view) and on the channel of run R8 (within a partition). Hold slack, power and IR drop come from the sign-off runs of TR4 and R8.
+The clock figures come from ``make clock-tree`` on the top of run TR5 (block-wide, with each partition's registers from its timing view of the same mode) and on the channel of run R8 (within a partition). Hold slack, power and IR drop come from the sign-off runs of TR5 and R9.

@@ -514,7 +514,7 @@ setup  12.5 - 8.0 - 0.26 - 0.35 + 0.95 L - 1.05 d  4.45 ns
 hold   1.0 - 0.05 + 0.22 + 0.95 d - 1.05 L         0.53 ns
 =====  ==========================================  =====================================
 
-Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The plan put the capture flops on a short branch right after the clock mux (L of 0.7 ns). Beyond about 1.2 ns of L each ADC input needs hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. As built, the capture flops share the domain's balanced tree, and every ADC-domain register sees the clock 1.11 to 1.26 ns after the partition's pin at the slow corner (the channel's timing view, run R8). Each of the 30 ADC inputs therefore starts with a hold cell. At the block's pins, behind the top's port buffers, run TR4 leaves 3.917 ns of setup slack and 0.460 ns of hold slack against the window at the slow corner, and 4.149 and 0.691 ns at the fast corner, so the data must be valid 0.58 ns before and 0.54 ns after the edge at worst. Mbabane-SACC integration notes give the port as built.
+Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The plan put the capture flops on a short branch right after the clock mux (L of 0.7 ns). Beyond about 1.2 ns of L each ADC input needs hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. As built, the capture flops share the domain's balanced tree, and every ADC-domain register sees the clock 1.11 to 1.26 ns after the partition's pin at the slow corner (the channel's timing view, run R8). Each of the 30 ADC inputs therefore starts with a hold cell. At the block's pins, behind the top's port buffers, run TR5 leaves 3.916 ns of setup slack and 0.460 ns of hold slack against the window at the slow corner, and 4.148 and 0.691 ns at the fast corner, so the data must be valid 0.58 ns before and 0.54 ns after the edge at worst. Mbabane-SACC integration notes give the port as built.
 
 Ports
 ~~~~~

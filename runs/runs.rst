@@ -386,5 +386,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 539,281 (27.9% of the top's core)
      - Top hold, fanout and DRC
+   * - R9
+     - sacc_channel
+     - 319be78, ``make signoff`` from a clean checkout
+     - detailed route, GDS, views of both modes, sign-off PASS
+     - 11,102
+     - +0.213 (sign-off)
+     - 0
+     - +0.069 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 211,167 (52.1%)
+     - Sign-off from a clean checkout
+   * - TR5
+     - sacc_top
+     - 319be78, ``make signoff`` from a clean checkout, R9's views
+     - detailed route, GDS, sign-off PASS
+     - 27,573
+     - +0.527 (sign-off)
+     - 0
+     - +0.039 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 539,916 (27.9% of the top's core)
+     - Sign-off from a clean checkout
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

@@ -4,34 +4,34 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 <img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
-Both levels pass the sign-off command. The RTL is frozen, and both levels are built from it to GDS at the outline of the RTL freeze: 820 by 1,254 um partitions in a 3,600 by 1,800 um die. The channel's recorded run (R8) ends SIGNOFF PASS with 27 checks passed, and the top's recorded run (TR4, around R8's channel) ends SIGNOFF PASS with 29. The project's own checks pass on both levels. `make signoff` has not yet run end to end from a clean checkout, so the block is signed off run by run and not by one rebuild. The runs are recorded in `runs/channel_closure.rst` and `runs/top_closure.rst`, with the run table in `runs/runs.rst` and the recorded figures in `runs/signoff.csv`.
+The block is signed off. `make signoff` rebuilt both levels from a clean checkout, from the frozen RTL to GDS at the outline of the RTL freeze (820 by 1,254 um partitions in a 3,600 by 1,800 um die), ran the sign-off command on each and the project's own checks, and passed every step. The channel (run R9, the same layout as R8) ends SIGNOFF PASS with 29 checks passed, and the top (run TR5) ends SIGNOFF PASS with 31. The rebuild is recorded in `runs/clean_signoff.rst`, the closure runs before it in `runs/channel_closure.rst` and `runs/top_closure.rst`, the run table in `runs/runs.rst` and the recorded figures in `runs/signoff.csv`.
 
 ## Targets and measured results
 
-Figures are from the runs in `runs/runs.rst`. R8 was built from commit e0e33bb and TR4 from 4b495c6; their sign-off runs were made at d8af4db.
+Figures are from the runs in `runs/runs.rst`. R9 and TR5 are the `make signoff` rebuild from a clean checkout (`runs/clean_signoff.rst`). R8, built from commit e0e33bb, has the same channel layout as R9.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period | 8.695 ns | channel setup +0.213 ns, top +0.600 ns (sign-off, func, slow); flat across the hierarchy +0.248 ns (`make flat-timing`) | R8, TR4 |
-| hold, both modes and corners | no violation | channel +0.069 ns, top +0.087 ns (sign-off, shift, fast); flat +0.058 ns | R8, TR4 |
-| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 11,153 placed | S3, R8 |
-| top cells | about 15,000 planned, 30,000 limit | 18,829 synthesized, 27,553 placed | TR4 |
-| utilization per partition | 52% | 52.1% (`make utilization`) | R8 |
-| channels between partitions | at most 30 um | 29.6 um | TR4 |
-| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end (`make scan-shift`) | R8, TR4 |
-| channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench, R8 |
-| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench, TR4 |
-| coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage, R8 and TR4 runs |
-| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants, R8 and TR4 runs |
-| clk_core insertion | 5.1 ns pin to any sink | at most 3.149 ns (slow, `make clock-tree`) | TR4 |
-| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.625 ns; channel 0.251 ns func, 0.379 ns shift (slow, `make clock-tree`) | TR4, R8 |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.466 ns from the block's pin, skew 0.144 ns (slow) | TR4 |
-| hold buffers | at most 10% of cell area per level | channel 1.91%, top 7.27% (`make hold-buffers`) | R8, TR4 |
-| static IR drop | 1.5% per level | channel 0.044%, top 0.069% (sign-off ir) | R8, TR4 |
-| antennas | none | none at either level (sign-off antenna) | R8, TR4 |
-| DRC | none | none at either level (sign-off drc; the top without the kit's extra rules, as at a release) | R8, TR4 |
-| LVS | clean | clean at both levels | R8, TR4 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR4 |
+| clk_core period | 8.695 ns | channel setup +0.213 ns, top +0.527 ns (sign-off, func, slow); flat across the hierarchy +0.248 ns (`make flat-timing`) | R9, TR5 |
+| hold, both modes and corners | no violation | channel +0.069 ns, top +0.039 ns (sign-off, shift, fast); flat +0.062 ns | R9, TR5 |
+| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 11,153 placed | S3, R9 |
+| top cells | about 15,000 planned, 30,000 limit | 18,829 synthesized, 27,573 placed | TR5 |
+| utilization per partition | 52% | 52.1% (`make utilization`) | R9 |
+| channels between partitions | at most 30 um | 29.6 um | TR5 |
+| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end (`make scan-shift`) | R9, TR5 |
+| channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench, R9 |
+| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench, TR5 |
+| coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage, R9 and TR5 runs |
+| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants, R9 and TR5 runs |
+| clk_core insertion | 5.1 ns pin to any sink | at most 3.150 ns (slow, `make clock-tree`) | TR5 |
+| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.622 ns; channel 0.251 ns func, 0.379 ns shift (slow, `make clock-tree`) | TR5, R9 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.466 ns from the block's pin, skew 0.144 ns (slow) | TR5 |
+| hold buffers | at most 10% of cell area per level | channel 1.91%, top 7.33% (`make hold-buffers`) | R9, TR5 |
+| static IR drop | 1.5% per level | channel 0.044%, top 0.076% (sign-off ir) | R9, TR5 |
+| antennas | none | none at either level (sign-off antenna) | R9, TR5 |
+| DRC | none | none at either level (sign-off drc; the top without the kit's extra rules, as at a release) | R9, TR5 |
+| LVS | clean | clean at both levels | R9, TR5 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR5 |
 
 The own clock-tree check reads nominal extraction, while sign-off scales it by 1.12 at the slow corner, so its insertion figures are slightly low.
 
@@ -71,9 +71,8 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 
 ## Status
 
-Closed: the full-size RTL, now frozen, the interface specification, the reference model, a twelve-run testbench that passes on the RTL and the netlists of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), coverage in CI, the constraints for both modes, both levels built from the frozen RTL to GDS and passing the sign-off command, the channel's clock trees in both modes, and the project's own checks, each shown failing on a bad input.
+Closed: the full-size RTL, now frozen, the interface specification, the reference model, a twelve-run testbench that passes on the RTL and the netlists of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), coverage in CI, the constraints for both modes, both levels rebuilt by `make signoff` from a clean checkout to GDS and passing the sign-off command, the clock trees in both modes, and the project's own checks, each shown failing on a bad input.
 
 Open:
 
-- `make signoff` has not yet run end to end from a clean checkout. The signed-off databases were built stage by stage: the top's layout (TR4) reuses the placement of TR2 and was built against the timing views of channel run R6, then merged with R8's channel, whose LEF is the same file.
-- The kit's extra DRC rules and its density rules were not run on the top.
+- The kit's extra DRC rules and its density rules were not run on the top. The sign-off command leaves the extra rules out above 10,000 cells, as at a release, and the block has no metal fill of its own.
