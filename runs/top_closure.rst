@@ -49,4 +49,4 @@ The project's own checks on TR4 pass: hold cells 39,222 um2, 7.27% of 539,281 um
 What was not run
 ----------------
 
-The kit's extra DRC rules and the density rules were not run on the top. TR4's layout was built against R6's channel views and is timed at sign-off with R8's, which differ only in timing. ``make signoff`` has not run end to end from a clean checkout.
+The kit's extra DRC rules and the density rules were not run on the top. TR4's layout was built against R6's channel views and is timed at sign-off with R8's, which differ only in timing. ``make signoff`` had not run end to end from a clean checkout at the time. It ran later, with a new top layout (TR5), as recorded in Sign-off from a clean checkout.
