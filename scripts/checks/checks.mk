@@ -37,18 +37,30 @@ hold-buffers:
 	@test -n "$(ODB)" || { echo "hold-buffers: $(LEVEL) has no placed database"; exit 1; }
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB)
 
-# The top is timed with the channel's views of each mode. In shift the
-# partition's earliest and latest registers include its ADC-domain flops,
-# which the test clock reaches through their clock mux.
+# Clock figures with the parasitics of the level's sign-off run at each
+# corner. The top is measured twice: as a level, with the channel's views of
+# each mode standing for the partitions (in shift the partition's earliest
+# and latest registers include its ADC-domain flops, which the test clock
+# reaches through their clock mux), and across the hierarchy, flat through
+# the partitions' netlists with the channel's SPEF in each of them.
 CHECKS_CHANNEL_VIEWS = $(CHECKS_PROJECT)/build/flow/sacc_channel/abstract
+level_spefs = $(foreach corner,slow fast,--spef $(corner):$(call signoff_spef,$(1),$(corner)))
+partition_spefs = $(foreach corner,slow fast,$(foreach index,0 1 2 3,--spef $(corner):$(call signoff_spef,sacc_channel,$(corner)):u_chan$(index)))
 clock-tree: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb 5_route.odb 4_cts.odb)
+clock-tree: CHANNEL_ODB ?= $(call latest_odb,sacc_channel,6_final.odb)
+clock-tree: CLOCK_TREE_FLAT = $(and $(filter sacc_top,$(LEVEL)),$(filter %/6_final.odb,$(ODB)))
 clock-tree:
 	@test -n "$(ODB)" || { echo "clock-tree: $(LEVEL) has no database with a clock tree"; exit 1; }
 	python3 $(CHECKS_DIR)/clock_tree.py $(LEVEL) --odb $(ODB) \
-	    --out $(CHECKS_BUILD)/clock_tree/$(LEVEL) \
+	    --out $(CHECKS_BUILD)/clock_tree/$(LEVEL) $(if $(filter %/6_final.odb,$(ODB)),$(call level_spefs,$(LEVEL))) \
 	    $(if $(filter sacc_top,$(LEVEL)),$(foreach corner,slow fast, \
 	        --liberty func:$(corner):$(CHECKS_CHANNEL_VIEWS)/sacc_channel_$(corner).lib \
 	        --liberty shift:$(corner):$(CHECKS_CHANNEL_VIEWS)/shift/sacc_channel_$(corner).lib))
+	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_top,$(ODB)))
+	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_channel,$(CHANNEL_ODB)))
+	$(if $(CLOCK_TREE_FLAT),python3 $(CHECKS_DIR)/clock_tree.py sacc_top \
+	    --verilog $(TIMING_VIEWS)/sacc_top.v $(TIMING_VIEWS)/sacc_channel.v \
+	    --out $(CHECKS_BUILD)/clock_tree/sacc_top_flat $(call level_spefs,sacc_top) $(partition_spefs))
 
 # The top carries the chip's TopMetal2 grid: its GDS once there is one.
 tm2-spacing: TM2_INPUT ?= $(or $(call latest_odb,sacc_top,6_final.gds),$(call latest_odb,sacc_top,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb))
@@ -57,20 +69,25 @@ tm2-spacing:
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py $(if $(filter %.gds,$(TM2_INPUT)),--gds,--odb) $(TM2_INPUT)
 
 # Timing of the final databases in sta, one session for each mode and corner.
-# A level's netlist is written from its database, and its SPEF is the
-# flow's own where it wrote one, else extracted here (timing_views.tcl).
-# PARASITICS=estimated lets an unrouted database through with the placer's
-# wire estimate, for development only.
+# A level's netlist is written from its database (timing_views.tcl), and its
+# parasitics are those of the level's sign-off run at that corner: slow with
+# maximum RC, fast with minimum. A level without a sign-off run fails here.
 .PHONY: flat-timing hold-by-domain test-flat-timing test-hold-by-domain
-PARASITICS ?= extracted
 TIMING_VIEWS = $(CHECKS_BUILD)/flat_timing
 TIMING_STA = timeout 3600 sta -no_init -no_splash -threads 2 -exit
+SIGNOFF_RC = $(CHECKS_PROJECT)/build/signoff
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+# $(call signoff_spef,LEVEL,CORNER): the SPEF of LEVEL's sign-off run at CORNER (slow or fast)
+signoff_spef = $(SIGNOFF_RC)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+# the same in a shell loop over $$corner
+shell_signoff_spef = $(SIGNOFF_RC)/$(1)/parasitics/$$([ $$corner = slow ] && echo $(SIGNOFF_CORNER_slow) || echo $(SIGNOFF_CORNER_fast)).spef
 
-# $(call timing_views,LEVEL,ODB): LEVEL.v, LEVEL.spef and LEVEL.rc in TIMING_VIEWS
+# $(call timing_views,LEVEL,ODB): LEVEL.v in TIMING_VIEWS
 define timing_views
 	@test -n "$(2)" || { echo "$(1) has no 6_final.odb"; exit 1; }
 	@mkdir -p $(TIMING_VIEWS)
-	@VIEWS_ODB=$(2) VIEWS_OUT=$(TIMING_VIEWS)/$(1) VIEWS_PARASITICS=$(PARASITICS) \
+	@VIEWS_ODB=$(2) VIEWS_OUT=$(TIMING_VIEWS)/$(1) \
 	    timeout 3600 openroad -no_init -no_splash -threads 2 -exit $(CHECKS_DIR)/timing_views.tcl \
 	    > $(TIMING_VIEWS)/$(1)_views.log 2>&1; \
 	status=$$?; grep "^timing_views:\|ERROR\|^Error" $(TIMING_VIEWS)/$(1)_views.log; exit $$status
@@ -90,7 +107,7 @@ flat-timing:
 	        TIMING_TOP=sacc_top TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/sacc_top.$$mode.sdc \
 	        TIMING_NETLISTS="$(TIMING_VIEWS)/sacc_top.v $(TIMING_VIEWS)/sacc_channel.v" \
-	        TIMING_SPEF=$(TIMING_VIEWS)/sacc_top.spef TIMING_PARTITION_SPEF=$(TIMING_VIEWS)/sacc_channel.spef \
+	        TIMING_SPEF=$(call shell_signoff_spef,sacc_top) TIMING_PARTITION_SPEF=$(call shell_signoff_spef,sacc_channel) \
 	        TIMING_OUT=$(TIMING_VIEWS) $(TIMING_STA) $(CHECKS_DIR)/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -v "^Warning 1010" $$log; \
 	    done; \
@@ -114,7 +131,7 @@ hold-by-domain:
 	        TIMING_TOP=$(LEVEL) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc \
 	        TIMING_NETLISTS="$(TIMING_VIEWS)/$(LEVEL).v $(if $(HOLD_FLAT),$(TIMING_VIEWS)/sacc_channel.v)" \
-	        TIMING_SPEF=$(TIMING_VIEWS)/$(LEVEL).spef TIMING_PARTITION_SPEF="$(if $(HOLD_FLAT),$(TIMING_VIEWS)/sacc_channel.spef)" \
+	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) TIMING_PARTITION_SPEF="$(if $(HOLD_FLAT),$(call shell_signoff_spef,sacc_channel))" \
 	        TIMING_CSV=$(HOLD_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl > $$log 2>&1 || status=1; \
 	        grep -v "^Warning 1010" $$log; \
 	    done; \
@@ -160,17 +177,20 @@ test-hold-buffers:
 
 test-clock-tree:
 	$(call expect_failure,clock_tree,python3 $(CHECKS_DIR)/clock_tree.py slow_clock_branch \
-	    --verilog $(CHECKS_CASES)/slow_clock_branch.v --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef \
+	    --verilog $(CHECKS_CASES)/slow_clock_branch.v \
 	    --sdc func:$(CHECKS_CASES)/slow_clock_branch.sdc --out $(CHECKS_BUILD)/cases/clock_tree,clk_core insertion 5.558 ns)
 	@for finding in "clk_core skew 5.558 ns" "pins of clk_core's tree over 0.05 ns"; do \
 	    grep -q "$$finding" $(CHECKS_BUILD)/cases/clock_tree.log || { echo "clock_tree missed: $$finding"; exit 1; }; \
 	done
+	$(call expect_failure,clock_tree_spef,python3 $(CHECKS_DIR)/clock_tree.py slow_clock_branch \
+	    --verilog $(CHECKS_CASES)/slow_clock_branch.v --spef slow:$(CHECKS_CASES)/slow_clock_branch_data_only.spef \
+	    --spef fast:$(CHECKS_CASES)/slow_clock_branch_data_only.spef \
+	    --sdc func:$(CHECKS_CASES)/slow_clock_branch.sdc --out $(CHECKS_BUILD)/cases/clock_tree_spef,clock drivers have no parasitics)
 
 # The channel's registers spread out behind its clock pin, as its timing view says.
 test-clock-tree-view:
 	$(call expect_failure,clock_tree_view,python3 $(CHECKS_DIR)/clock_tree.py wide_block_top \
 	    --verilog $(CHECKS_CASES)/wide_block_view.v \
-	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef $(CHECKS_CASES)/wide_block_view.lef \
 	    --liberty slow:$(CHECKS_CASES)/wide_block_view.lib --liberty fast:$(CHECKS_CASES)/wide_block_view.lib \
 	    --sdc func:$(CHECKS_CASES)/wide_block_view.sdc --out $(CHECKS_BUILD)/cases/clock_tree_view,clk_core skew 0.700 ns in u_chan0)
 	@grep -q "clk_core skew 1.052 ns in all" $(CHECKS_BUILD)/cases/clock_tree_view.log || { echo "clock_tree missed the block's skew"; exit 1; }

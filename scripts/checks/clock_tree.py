@@ -35,7 +35,7 @@ def limits_of(clock):
 
 
 def session(args, mode, sdc, corner, out):
-    """One openroad run; returns its CLOCK_TREE lines split into words."""
+    """One openroad run on a database, or one sta run on netlists; returns its CLOCK_TREE lines split into words."""
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2"
     sram = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
     cells, memory_suffix = CORNERS[corner]
@@ -58,12 +58,14 @@ def session(args, mode, sdc, corner, out):
     else:
         env["CLOCK_TREE_VERILOG"] = " ".join(args.verilog)
         env["CLOCK_TREE_TOP"] = args.level
-        env["CLOCK_TREE_LEF"] = " ".join(args.lef)
     spefs = [entry.split(":")[1:] for entry in args.spef if entry.split(":")[0] == corner]
     env["CLOCK_TREE_SPEF"] = " ".join("{" + " ".join(entry) + "}" for entry in spefs)
 
     log = out / f"{mode}_{corner}.log"
-    command = ["openroad", "-no_init", "-no_splash", "-threads", "3", "-exit", str(PROJECT / "scripts" / "checks" / "clock_tree.tcl")]
+    # Netlists go to sta, which keeps a partition's instance as hierarchy, so
+    # that its SPEF can be read under the instance's name.
+    tool = "openroad" if args.odb else "sta"
+    command = [tool, "-no_init", "-no_splash", "-threads", "3", "-exit", str(PROJECT / "scripts" / "checks" / "clock_tree.tcl")]
     try:
         result = subprocess.run(command, env=env, capture_output=True, text=True, timeout=SECONDS)
     except subprocess.TimeoutExpired:
@@ -72,7 +74,7 @@ def session(args, mode, sdc, corner, out):
     lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("CLOCK_TREE ")]
     if result.returncode != 0 or ["done"] not in lines:
         print("\n".join((result.stdout + result.stderr).splitlines()[-10:]))
-        stop(f"openroad stopped in {mode} at {corner} (status {result.returncode}), see {log}")
+        stop(f"{tool} stopped in {mode} at {corner} (status {result.returncode}), see {log}")
     return lines
 
 
@@ -82,16 +84,16 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="database after clock tree synthesis")
     source.add_argument("--verilog", nargs="+", help="netlists, the level's and those of its blocks")
-    parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--liberty", action="append", default=[], help="CORNER:FILE or MODE:CORNER:FILE, such as a block's timing view")
     parser.add_argument("--spef", action="append", default=[], help="CORNER:FILE or CORNER:FILE:INSTANCE")
     parser.add_argument("--sdc", action="append", default=[], help="MODE:FILE, in place of constraints/LEVEL.MODE.sdc")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    if shutil.which("openroad") is None:
-        stop("openroad is not installed")
-    for path in [args.odb, *(args.verilog or []), *args.lef, *(entry.split(":")[1] for entry in args.spef)]:
+    tool = "openroad" if args.odb else "sta"
+    if shutil.which(tool) is None:
+        stop(f"{tool} is not installed")
+    for path in [args.odb, *(args.verilog or []), *(entry.split(":")[1] for entry in args.spef)]:
         if path and not pathlib.Path(path).is_file():
             stop(f"missing file {path}")
     modes = {mode: PROJECT / "constraints" / f"{args.level}.{mode}.sdc" for mode in ("func", "shift")}
@@ -150,6 +152,8 @@ def main():
                 elif words[0] == "unreached" and len(words) == 2:
                     if words[1] != "0":
                         stop(f"{mode} at {corner}: the walk down the trees missed {words[1]} sinks")
+                elif words[0] == "error":
+                    stop(f"{mode} at {corner}: {' '.join(words[1:])}")
                 elif words != ["done"]:
                     stop(f"unparsed line from {mode} at {corner}: {' '.join(words)}")
             if parasitics is None:

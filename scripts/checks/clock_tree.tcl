@@ -53,9 +53,6 @@ dict for {key paths} $inside {
 if {[info exists ::env(CLOCK_TREE_ODB)]} {
     read_db $::env(CLOCK_TREE_ODB)
 } else {
-    foreach lef $::env(CLOCK_TREE_LEF) {
-        read_lef $lef
-    }
     foreach netlist $::env(CLOCK_TREE_VERILOG) {
         read_verilog $netlist
     }
@@ -65,21 +62,40 @@ if {[info exists ::env(CLOCK_TREE_ODB)]} {
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics: extracted where given, else estimated from placement
+# parasitics: the SPEF files given, else, for a database without detailed
+# routing, the placement estimate
+# A routed database needs its SPEF. An extraction in this session reached
+# the timer with no net annotated (report_parasitic_annotation counted
+# 11,453 drivers without parasitics on the routed channel), so the clock
+# figures of runs up to TR5 had no wire delay in them.
+proc read_spef_file {spef args} {
+    set stream [open $spef]
+    set divider /
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
+    }
+    close $stream
+    # a netlist read from Verilog names its nets with '/' in them, as
+    # does a SPEF with '/' as its divider
+    if {![info exists ::env(CLOCK_TREE_ODB)]} {
+        set divider /
+    }
+    sta::set_path_divider $divider
+    read_spef {*}$args $spef
+    sta::set_path_divider /
+}
 set parasitics none
 if {[info exists ::env(CLOCK_TREE_SPEF)] && [llength $::env(CLOCK_TREE_SPEF)]} {
     foreach entry $::env(CLOCK_TREE_SPEF) {
         lassign $entry spef instance
         if {$instance eq ""} {
-            read_spef $spef
+            read_spef_file $spef
         } else {
-            read_spef -path $instance $spef
+            read_spef_file $spef -path $instance
         }
     }
     set parasitics extracted
 } elseif {[info exists ::env(CLOCK_TREE_ODB)]} {
-    set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    source $kit/setRC.tcl
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getWire] ne "NULL"} {
@@ -88,12 +104,44 @@ if {[info exists ::env(CLOCK_TREE_SPEF)] && [llength $::env(CLOCK_TREE_SPEF)]} {
         }
     }
     if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-        set parasitics extracted
-    } else {
-        estimate_parasitics -placement
-        set parasitics placement
+        puts "CLOCK_TREE error the database is routed, and no SPEF was given for it"
+        exit 1
+    }
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics placement
+}
+
+# Every driver of a clock net with loads must have its parasitics.
+if {$parasitics eq "extracted"} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set missing {}
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || [string trim $line] eq ""} continue
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            puts "CLOCK_TREE error unparsed line from report_parasitic_annotation: $line"
+            exit 1
+        }
+        # a port's net carries the port's name
+        set nets [expr {[get_pins -quiet $name] eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        if {$nets in {"" NULL}} continue
+        foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            if {[llength [get_property $load clocks]]} {
+                lappend missing $name
+                break
+            }
+        }
+    }
+    if {[llength $missing]} {
+        puts "CLOCK_TREE error [llength $missing] clock drivers have no parasitics, such as [lrange $missing 0 2]"
+        exit 1
     }
 }
 puts "CLOCK_TREE parasitics $parasitics"
@@ -154,6 +202,19 @@ for {set next 0} {$next < [llength $queue]} {incr next} {
         continue
     }
     dict set visited $pin_name 1
+    # A partition's pin in a hierarchical netlist is no cell pin: the walk
+    # goes on into the partition's net of that name.
+    if {[get_property $pin is_hierarchical]} {
+        if {[get_property $pin direction] eq "input"} {
+            set nets [get_nets -quiet [get_full_name $pin]]
+        } else {
+            set nets [get_nets -quiet -of_objects $pin]
+        }
+        foreach net $nets {
+            lappend queue {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
         continue

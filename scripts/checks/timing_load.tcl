@@ -128,6 +128,6 @@ foreach spef [list $::env(TIMING_SPEF) {*}$partition_spef] {
         puts "$::check: [file tail $spef] [string trim [read $stream]]"
         close $stream
     } else {
-        puts "$::check: [file tail $spef] as given"
+        puts "$::check: parasitics from $spef"
     }
 }
