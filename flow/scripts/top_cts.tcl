@@ -85,6 +85,33 @@ proc clock_sinks {net} {
     return $found
 }
 
+# clock gates below a net, through buffers, inverters and delay cells, and
+# the register clock pins reached before any gate
+proc clock_gates {net} {
+    set gates {}
+    set direct {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
+            } elseif {[string match sg13g2_slgcp* $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend gates $inst }
+            } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+                lappend direct $iterm
+            }
+        }
+    }
+    return [list $gates $direct]
+}
+
 # one cell in front of a load pin, placed beside the pin and below the
 # partitions, or above an SRAM's pin edge
 proc pad {iterm master} {
@@ -257,12 +284,29 @@ foreach index {0 1 2 3} {
     set top_side "mean_arrival \$::top_sinks($index)"
     set partition_side "expr {\[arrival \$::partition_pin($index)\] + \$::insertion}"
     lappend sides [list "leaf $index top registers" [$tap findITerm A] $top_side]
+    # Each clock gate under the gate tap is a side of its own, padded at
+    # its clock pin. In run TR5 the gate tap was one side, balanced by the
+    # mean of all its registers: the corner turn's queue entries, 81 flops
+    # of each queue spread over 1.4 mm, sat behind eight tree levels and
+    # 0.6 ns later than the reorder slots that made up most of the mean,
+    # which put the block-wide skew at 1.09 ns at sign-off.
     set gate_tap [$block findInst clock_gate_tap$index]
     if {$gate_tap ne "NULL"} {
-        set ::gated_sinks($index) [clock_sinks [[$gate_tap findITerm X] getNet]]
-        set gated_side "mean_arrival \$::gated_sinks($index)"
-        lappend sides [list "leaf $index gated registers" [$gate_tap findITerm A] $gated_side]
-        set target [expr {max($target, [eval $gated_side])}]
+        lassign [clock_gates [[$gate_tap findITerm X] getNet]] gates direct
+        if {[llength $direct]} {
+            utl::error FLW 969 "clock_gate_tap$index drives [llength $direct] registers outside a clock gate, such as [[[lindex $direct 0] getInst] getName]"
+        }
+        foreach gate $gates {
+            set gate_name [$gate getName]
+            set key [llength [array names ::gated_sinks]]
+            set ::gated_sinks($key) [clock_sinks [[$gate findITerm GCLK] getNet]]
+            if {![llength $::gated_sinks($key)]} {
+                utl::error FLW 968 "clock gate $gate_name drives no register"
+            }
+            set gated_side "mean_arrival \$::gated_sinks($key)"
+            lappend sides [list "leaf $index gate $gate_name" [$gate findITerm CLK] $gated_side]
+            set target [expr {max($target, [eval $gated_side])}]
+        }
     }
     lappend sides [list "leaf $index partition" [[$block findInst clock_partition_tap$index] findITerm A] $partition_side]
     set target [expr {max($target, [eval $top_side], [eval $partition_side])}]
