@@ -203,18 +203,52 @@ else
   CHANNEL_VIEW_SOURCE = $(FLOW_BUILD)/sacc_channel/gds.done
 endif
 
-$(FLOW_BUILD)/sacc_channel/abstract.digest: $(CHANNEL_VIEW_SOURCE) flow-always
-	$(call digest,$@,$< $(FLOW_DIR)/scripts/abstract.tcl $(channel_SDC),$(CHANNEL_VIEW_STAGE))
+# The routed channel's views are timed with the parasitics that its sign-off
+# times it with: the sign-off command's own extraction of each corner (slow
+# with maximum RC, fast with minimum), from a run of its timing group alone.
+# The flow's 6_final.spef comes from the kit's other rules file at nominal
+# RC: timed with it, the view of R9 gave the latest register 1.966 ns behind
+# the clk_core pin at the slow corner, against 2.012 ns with the sign-off
+# extraction (runs/clock_figures.rst).
+CHANNEL_RC = $(PROJECT_DIR)/build/signoff/rc_sacc_channel
+CHANNEL_RC_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+$(FLOW_BUILD)/sacc_channel/rc.digest: $(FLOW_BUILD)/sacc_channel/gds.done flow-always
+	$(call digest,$@,$< $(PROJECT_DIR)/signoff/sacc_channel.toml $(PROJECT_DIR)/signoff/sacc_channel.limits.toml $(channel_SDC),rc)
+
+# The run's verdict is PARTIAL by design; what this stage needs is its SPEF
+# of every corner.
+$(FLOW_BUILD)/sacc_channel/rc.done: $(FLOW_BUILD)/sacc_channel/rc.digest
+	cd $(PROJECT_DIR) && signoff run signoff/sacc_channel.toml --only timing -j $(SIGNOFF_CORES) --out $(CHANNEL_RC) \
+	    > $(FLOW_BUILD)/sacc_channel/rc.log 2>&1 || { tail -20 $(FLOW_BUILD)/sacc_channel/rc.log; exit 1; }
+	@grep "^SIGNOFF" $(FLOW_BUILD)/sacc_channel/rc.log
+	@for corner in slow typ fast; do \
+	    file=$(CHANNEL_RC)/parasitics/$$(echo "$(CHANNEL_RC_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner://p").spef; \
+	    [ -s $$file ] || { echo "rc: the sign-off run wrote no $$file"; exit 1; }; \
+	done
+	cp $< $@
+
+.PHONY: rc-channel
+rc-channel: $(FLOW_BUILD)/sacc_channel/rc.done
+
+ifeq ($(CHANNEL_VIEW_STAGE),routed)
+  CHANNEL_VIEW_RC = $(FLOW_BUILD)/sacc_channel/rc.done
+endif
+
+$(FLOW_BUILD)/sacc_channel/abstract.digest: $(CHANNEL_VIEW_SOURCE) $(CHANNEL_VIEW_RC) flow-always
+	$(call digest,$@,$< $(CHANNEL_VIEW_RC) $(FLOW_DIR)/scripts/abstract.tcl $(channel_SDC),$(CHANNEL_VIEW_STAGE))
 
 $(FLOW_BUILD)/sacc_channel/abstract.done: $(FLOW_BUILD)/sacc_channel/abstract.digest
 	rm -rf $(CHANNEL_ABSTRACT)
 	for corner in slow typ fast; do \
+	    spef=$(CHANNEL_RC)/parasitics/$$(echo "$(CHANNEL_RC_CORNERS)" | tr ' ' '\n' | sed -n "s/^$$corner://p").spef; \
 	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT) CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) \
-	        CHANNEL_VIEW_MODE=func || exit 1; \
+	        CHANNEL_VIEW_MODE=func CHANNEL_VIEW_SPEF=$$spef || exit 1; \
 	    $(channel_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_shift_$$corner \
 	        CORNERS=$$corner ABSTRACT_DIR=$(CHANNEL_ABSTRACT)/shift CHANNEL_VIEW_STAGE=$(CHANNEL_VIEW_STAGE) \
-	        CHANNEL_VIEW_MODE=shift PROJECT_SDC=$(PROJECT_DIR)/constraints/sacc_channel.shift.sdc || exit 1; \
+	        CHANNEL_VIEW_MODE=shift CHANNEL_VIEW_SPEF=$$spef \
+	        PROJECT_SDC=$(PROJECT_DIR)/constraints/sacc_channel.shift.sdc || exit 1; \
 	done
 	cp $(CHANNEL_ABSTRACT)/sacc_channel.lef $(CHANNEL_ABSTRACT)/shift/
 	cp $< $@
