@@ -13,13 +13,40 @@ synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
 odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"
 gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.gds"
 
+# Corners: the kit's three, and the slow and fast ones again for shift,
+# under the names that give the same library with the same RC (slow with
+# maximum RC, fast with minimum). The second names let the channel's macro
+# carry its shift-mode view in shift, where its ADC-domain pins are on
+# clk_core through its clock mux.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "slow_1p08V_125C_rcmax"
+role = "slow"
+
+[[corner]]
+name = "fast_1p32V_m40C_rcmin"
+role = "fast"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sacc_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sacc_top.shift.sdc"]
+corners = ["slow_1p08V_125C_rcmax", "fast_1p32V_m40C_rcmin"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -31,7 +58,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "sacc_channel"
 lef = "build/flow/sacc_channel/abstract/sacc_channel.lef"
 gds = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/6_final.gds"
-lib = { slow = "build/flow/sacc_channel/abstract/sacc_channel_slow.lib", typical = "build/flow/sacc_channel/abstract/sacc_channel_typ.lib", fast = "build/flow/sacc_channel/abstract/sacc_channel_fast.lib" }
+# func views in func, shift views in shift, by corner name
+lib = { slow_1p08V_125C = "build/flow/sacc_channel/abstract/sacc_channel_slow.lib", typ_1p20V_25C = "build/flow/sacc_channel/abstract/sacc_channel_typ.lib", fast_1p32V_m40C = "build/flow/sacc_channel/abstract/sacc_channel_fast.lib", slow_1p08V_125C_rcmax = "build/flow/sacc_channel/abstract/shift/sacc_channel_slow.lib", fast_1p32V_m40C_rcmin = "build/flow/sacc_channel/abstract/shift/sacc_channel_fast.lib" }
 
 # Scan-data pins are checked in every mode, so the scan ports keep 40% of
 # their chain's cycle outside in func; 3.5 ns is the clk_core figure.
