@@ -64,46 +64,49 @@ define signoff_summary
 	echo "make signoff: all $$total steps passed, and both levels are SIGNOFF PASS"
 endef
 
+# The channel's sign-off run and its own checks go on in the background
+# while the top is built; the top's own checks and the whole-block steps
+# wait for them, since they read the channel's sign-off parasitics.
+# SIGNOFF_FLAGS goes to both sign-off runs (--release for the release bars).
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@if [ "$(TOP_ROUTE_WORK)" != "$(top_WORK)" ]; then \
 	    echo "signoff: TOP_ROUTE_WORK is $(TOP_ROUTE_WORK), but signoff/sacc_top.toml reads $(top_WORK)"; exit 1; \
 	fi
 	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS)
-
-# channel
-	@eval "$$SIGNOFF_STEP"; step synth_sacc_channel "" $(SIGNOFF_MAKE) synth-channel
-	@eval "$$SIGNOFF_STEP"; step place_sacc_channel "synth_sacc_channel" $(SIGNOFF_MAKE) place-channel
-	@eval "$$SIGNOFF_STEP"; step cts_sacc_channel "place_sacc_channel" $(SIGNOFF_MAKE) cts-channel
-	@eval "$$SIGNOFF_STEP"; step route_sacc_channel "cts_sacc_channel" $(SIGNOFF_MAKE) route-channel
-	@eval "$$SIGNOFF_STEP"; step gds_sacc_channel "route_sacc_channel" $(SIGNOFF_MAKE) gds-channel
-	@eval "$$SIGNOFF_STEP"; step views_sacc_channel "gds_sacc_channel" $(SIGNOFF_MAKE) abstract-channel
-	@eval "$$SIGNOFF_STEP"; step signoff_sacc_channel "" signoff run signoff/sacc_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/sacc_channel
-	@eval "$$SIGNOFF_STEP"; step scan_shift_sacc_channel "" $(SIGNOFF_MAKE) scan-shift LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step hold_buffers_sacc_channel "" $(SIGNOFF_MAKE) hold-buffers LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step clock_tree_sacc_channel "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step hold_by_domain_sacc_channel "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step utilization_sacc_channel "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb
-
-# top
-	@eval "$$SIGNOFF_STEP"; step synth_sacc_top "views_sacc_channel" $(SIGNOFF_MAKE) synth-top
-	@eval "$$SIGNOFF_STEP"; step place_sacc_top "synth_sacc_top" $(SIGNOFF_MAKE) place-top
-	@eval "$$SIGNOFF_STEP"; step cts_sacc_top "place_sacc_top" $(SIGNOFF_MAKE) cts-top
-	@eval "$$SIGNOFF_STEP"; step grt_sacc_top "cts_sacc_top" $(SIGNOFF_MAKE) grt-top
-	@eval "$$SIGNOFF_STEP"; step route_sacc_top "grt_sacc_top" $(SIGNOFF_MAKE) route-top
-	@eval "$$SIGNOFF_STEP"; step gds_sacc_top "route_sacc_top" $(SIGNOFF_MAKE) gds-top
-	@eval "$$SIGNOFF_STEP"; step signoff_sacc_top "" signoff run signoff/sacc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sacc_top
-	@eval "$$SIGNOFF_STEP"; step scan_shift_sacc_top "" $(SIGNOFF_MAKE) scan-shift LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step hold_buffers_sacc_top "" $(SIGNOFF_MAKE) hold-buffers LEVEL=sacc_top ODB=$(TOP_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step clock_tree_sacc_top "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_top ODB=$(TOP_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step tm2_spacing "" $(SIGNOFF_MAKE) tm2-spacing TM2_INPUT=$(TOP_FINAL).gds
-	@eval "$$SIGNOFF_STEP"; step hold_by_domain_sacc_top "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_top ODB=$(TOP_FINAL).odb
-	@eval "$$SIGNOFF_STEP"; step utilization_sacc_top "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_top ODB=$(TOP_FINAL).odb
-
-# whole block
-	@eval "$$SIGNOFF_STEP"; step four_state "" $(SIGNOFF_MAKE) four-state
-	@eval "$$SIGNOFF_STEP"; step flat_timing "" $(SIGNOFF_MAKE) flat-timing
-	@eval "$$SIGNOFF_STEP"; step bad_cases "" $(SIGNOFF_MAKE) -k test-floorplan-check test-checks test-utilization
+	@eval "$$SIGNOFF_STEP"; \
+	step synth_sacc_channel "" $(SIGNOFF_MAKE) synth-channel; \
+	step place_sacc_channel "synth_sacc_channel" $(SIGNOFF_MAKE) place-channel; \
+	step cts_sacc_channel "place_sacc_channel" $(SIGNOFF_MAKE) cts-channel; \
+	step route_sacc_channel "cts_sacc_channel" $(SIGNOFF_MAKE) route-channel; \
+	step gds_sacc_channel "route_sacc_channel" $(SIGNOFF_MAKE) gds-channel; \
+	step views_sacc_channel "gds_sacc_channel" $(SIGNOFF_MAKE) abstract-channel; \
+	{ \
+	    step signoff_sacc_channel "" signoff run signoff/sacc_channel.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/sacc_channel; \
+	    step scan_shift_sacc_channel "" $(SIGNOFF_MAKE) scan-shift LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	    step hold_buffers_sacc_channel "" $(SIGNOFF_MAKE) hold-buffers LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	    step clock_tree_sacc_channel "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	    step hold_by_domain_sacc_channel "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	    step utilization_sacc_channel "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	} & channel=$$!; \
+	step synth_sacc_top "views_sacc_channel" $(SIGNOFF_MAKE) synth-top; \
+	step place_sacc_top "synth_sacc_top" $(SIGNOFF_MAKE) place-top; \
+	step cts_sacc_top "place_sacc_top" $(SIGNOFF_MAKE) cts-top; \
+	step grt_sacc_top "cts_sacc_top" $(SIGNOFF_MAKE) grt-top; \
+	step route_sacc_top "grt_sacc_top" $(SIGNOFF_MAKE) route-top; \
+	step gds_sacc_top "route_sacc_top" $(SIGNOFF_MAKE) gds-top; \
+	step signoff_sacc_top "" signoff run signoff/sacc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/sacc_top; \
+	wait $$channel; \
+	step scan_shift_sacc_top "" $(SIGNOFF_MAKE) scan-shift LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
+	step hold_buffers_sacc_top "" $(SIGNOFF_MAKE) hold-buffers LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
+	step clock_tree_sacc_top "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
+	step tm2_spacing "" $(SIGNOFF_MAKE) tm2-spacing TM2_INPUT=$(TOP_FINAL).gds; \
+	step hold_by_domain_sacc_top "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
+	step utilization_sacc_top "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
+	step four_state "" $(SIGNOFF_MAKE) four-state; \
+	step flat_timing "" $(SIGNOFF_MAKE) flat-timing TOP_ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
+	step bad_cases "" $(SIGNOFF_MAKE) -k test-floorplan-check test-checks test-utilization
 	$(signoff_summary)
 
 # Utilization of a level's latest database, or of ODB=...
@@ -134,7 +137,7 @@ PARASITIC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # level's sign-off run leave, as NAME=SOURCE. The parasitics are the sign-off
 # run's own extraction, one for each corner, since the flow extracts only the
 # kit's nominal RC.
-handoff_copies = $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v \
+handoff_copies = $(1).odb=$(2)/6_final.odb $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v \
     $(foreach corner,$(PARASITIC_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef) \
     $(foreach mode,func shift,$(1).$(mode).sdc=$(PROJECT_DIR)/constraints/$(1).$(mode).sdc)
 
@@ -146,7 +149,8 @@ HANDOFF_COPIES_sacc_top = $(call handoff_copies,sacc_top,$(TOP_ROUTE_RESULTS))
 
 # The top's LEF and Liberty are written here, and need these files
 HANDOFF_WRITTEN_sacc_top = sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
-HANDOFF_NEEDS_sacc_top = sacc_top.lef=$(TOP_FINAL).odb sacc_top.lib=$(TOP_FINAL).spef \
+HANDOFF_NEEDS_sacc_top = sacc_top.lef=$(TOP_FINAL).odb \
+    $(foreach corner,$(PARASITIC_CORNERS),sacc_top.lib=$(SIGNOFF_BUILD)/sacc_top/parasitics/$(corner).spef) \
     $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib=$(TOP_ROUTE_VIEWS)/sacc_channel_$(corner).lib \
         sacc_top_shift_$(corner).lib=$(TOP_ROUTE_VIEWS)/shift/sacc_channel_$(corner).lib)
 
@@ -159,15 +163,17 @@ endef
 
 # One corner and one mode a session, as for the channel's views: with
 # several corners loaded, every view gets the slow corner's clock-to-output.
-# The shift views are timed with the channel's shift views.
+# The shift views are timed with the channel's shift views. Each corner
+# reads the top's sign-off extraction of that corner.
 define HANDOFF_VIEWS_sacc_top
 	@mkdir -p $(HANDOFF)/work
 	@printf '%s\n' "$$TOP_VIEWS_TCL" > $(HANDOFF)/work/sacc_top_views.tcl
-	for corner in $(VIEW_CORNERS); do \
+	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; spef=$(SIGNOFF_BUILD)/sacc_top/parasitics/$${pair#*:}.spef; \
 	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(HANDOFF)/work/sacc_top_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_$$corner || exit 1; \
+	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_$$corner VIEW_SPEF=$$spef || exit 1; \
 	    $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(HANDOFF)/work/sacc_top_views.tcl RUN_LOG_NAME_STEM=handoff_shift_$$corner \
-	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_shift_$$corner \
+	        CORNERS=$$corner VIEWS_DIR=$(HANDOFF)/sacc_top VIEW_NAME=sacc_top_shift_$$corner VIEW_SPEF=$$spef \
 	        PROJECT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc $(call mode_views,shift) || exit 1; \
 	done
 endef
@@ -183,7 +189,8 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $$::env(PROJECT_SDC)
 source $$::env(PLATFORM_DIR)/setRC.tcl
-read_spef $$::env(RESULTS_DIR)/6_final.spef
+source $(FLOW_DIR)/scripts/annotated_spef.tcl
+read_annotated_spef $$::env(VIEW_SPEF)
 
 write_timing_model -library_name $$::env(VIEW_NAME) $$::env(VIEWS_DIR)/$$::env(VIEW_NAME).lib
 if {$$::env(VIEW_NAME) eq "sacc_top_slow"} {
@@ -212,15 +219,15 @@ handoff-sacc_channel handoff-sacc_top: handoff-%:
 	@cd $(HANDOFF)/$* && for pair in $(HANDOFF_COPIES_$*); do cp $${pair#*=} $${pair%%=*}; done
 
 	@cd $(HANDOFF)/$* && { \
-	    echo "# $* views from commit $$(git -C $(PROJECT_DIR) describe --always --dirty): file, sha256, source"; \
+	    echo "# $* views from commit $$(git -C $(PROJECT_DIR) describe --always --dirty): file, bytes, sha256, source"; \
 	    for pair in $(HANDOFF_COPIES_$*); do \
 	        source=$${pair#*=}; \
-	        echo "$${pair%%=*}  $$(sha256sum < $${pair%%=*} | cut -d' ' -f1)  $${source#$(PROJECT_DIR)/}"; \
+	        echo "$${pair%%=*}  $$(stat -c %s $${pair%%=*})  $$(sha256sum < $${pair%%=*} | cut -d' ' -f1)  $${source#$(PROJECT_DIR)/}"; \
 	    done; \
 	    for name in $(HANDOFF_WRITTEN_$*); do \
 	        [ -s $$name ] || continue; \
 	        case $$name in *.lef) how=write_abstract_lef ;; *) how=write_timing_model ;; esac; \
-	        echo "$$name  $$(sha256sum < $$name | cut -d' ' -f1)  $$how of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_FINAL)).odb and .spef"; \
+	        echo "$$name  $$(stat -c %s $$name)  $$(sha256sum < $$name | cut -d' ' -f1)  $$how of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_FINAL)).odb$$(case $$name in *.lib) echo " and the sign-off SPEF" ;; esac)"; \
 	    done; \
 	} > MANIFEST
 

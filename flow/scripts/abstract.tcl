@@ -18,40 +18,9 @@ set ::clock_tree_built [expr {$stage ne "placed"}]
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "routed"} {
-    # the sign-off command's extraction of this corner, whose names take
-    # the hierarchy divider of its header
-    set spef $::env(CHANNEL_VIEW_SPEF)
-    set stream [open $spef]
-    set divider /
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
-    }
-    close $stream
-    sta::set_path_divider $divider
-    read_spef $spef
-    sta::set_path_divider /
-    # Only floating outputs (dummy clock loads, unread SRAM ports) may stay
-    # without parasitics.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation [sta::redirect_string_end]
-    set missing {}
-    foreach line [split $annotation "\n"] {
-        set name [string trim $line]
-        if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $name] || $name eq ""} continue
-        set pin [get_pins -quiet $name]
-        set nets [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-        if {$pin eq "" && [get_ports -quiet $name] eq ""} {
-            utl::error FLW 965 "unparsed line from report_parasitic_annotation: $line"
-        }
-        if {$nets ni {"" NULL} && [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]} {
-            lappend missing $name
-        }
-    }
-    if {[llength $missing]} {
-        utl::error FLW 963 "[file tail $spef] leaves [llength $missing] loaded drivers without parasitics, such as [lrange $missing 0 2]"
-    }
-    utl::info FLW 964 "views timed with [file tail $spef]"
+    # the sign-off command's extraction of this corner
+    source [file join [file dirname [info script]] annotated_spef.tcl]
+    read_annotated_spef $::env(CHANNEL_VIEW_SPEF)
 } else {
     estimate_parasitics -placement
 }

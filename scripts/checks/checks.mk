@@ -51,16 +51,19 @@ clock-tree: CHANNEL_ODB ?= $(call latest_odb,sacc_channel,6_final.odb)
 clock-tree: CLOCK_TREE_FLAT = $(and $(filter sacc_top,$(LEVEL)),$(filter %/6_final.odb,$(ODB)))
 clock-tree:
 	@test -n "$(ODB)" || { echo "clock-tree: $(LEVEL) has no database with a clock tree"; exit 1; }
+	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_top,$(ODB)))
+	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_channel,$(CHANNEL_ODB)))
+	status=0; \
 	python3 $(CHECKS_DIR)/clock_tree.py $(LEVEL) --odb $(ODB) \
 	    --out $(CHECKS_BUILD)/clock_tree/$(LEVEL) $(if $(filter %/6_final.odb,$(ODB)),$(call level_spefs,$(LEVEL))) \
 	    $(if $(filter sacc_top,$(LEVEL)),$(foreach corner,slow fast, \
 	        --liberty func:$(corner):$(CHECKS_CHANNEL_VIEWS)/sacc_channel_$(corner).lib \
-	        --liberty shift:$(corner):$(CHECKS_CHANNEL_VIEWS)/shift/sacc_channel_$(corner).lib))
-	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_top,$(ODB)))
-	$(if $(CLOCK_TREE_FLAT),$(call timing_views,sacc_channel,$(CHANNEL_ODB)))
-	$(if $(CLOCK_TREE_FLAT),python3 $(CHECKS_DIR)/clock_tree.py sacc_top \
+	        --liberty shift:$(corner):$(CHECKS_CHANNEL_VIEWS)/shift/sacc_channel_$(corner).lib)) || status=1; \
+	$(if $(CLOCK_TREE_FLAT),echo "clock_tree: sacc_top across the hierarchy"; \
+	python3 $(CHECKS_DIR)/clock_tree.py sacc_top \
 	    --verilog $(TIMING_VIEWS)/sacc_top.v $(TIMING_VIEWS)/sacc_channel.v \
-	    --out $(CHECKS_BUILD)/clock_tree/sacc_top_flat $(call level_spefs,sacc_top) $(partition_spefs))
+	    --out $(CHECKS_BUILD)/clock_tree/sacc_top_flat $(call level_spefs,sacc_top) $(partition_spefs) || status=1;) \
+	exit $$status
 
 # The top carries the chip's TopMetal2 grid: its GDS once there is one.
 tm2-spacing: TM2_INPUT ?= $(or $(call latest_odb,sacc_top,6_final.gds),$(call latest_odb,sacc_top,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 2_floorplan.odb))

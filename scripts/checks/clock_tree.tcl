@@ -68,30 +68,14 @@ set_propagated_clock [all_clocks]
 # the timer with no net annotated (report_parasitic_annotation counted
 # 11,453 drivers without parasitics on the routed channel), so the clock
 # figures of runs up to TR5 had no wire delay in them.
-proc read_spef_file {spef args} {
-    set stream [open $spef]
-    set divider /
-    while {[gets $stream line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*D_NET*} $line]} break
-    }
-    close $stream
-    # a netlist read from Verilog names its nets with '/' in them, as
-    # does a SPEF with '/' as its divider
-    if {![info exists ::env(CLOCK_TREE_ODB)]} {
-        set divider /
-    }
-    sta::set_path_divider $divider
-    read_spef {*}$args $spef
-    sta::set_path_divider /
-}
 set parasitics none
 if {[info exists ::env(CLOCK_TREE_SPEF)] && [llength $::env(CLOCK_TREE_SPEF)]} {
     foreach entry $::env(CLOCK_TREE_SPEF) {
         lassign $entry spef instance
         if {$instance eq ""} {
-            read_spef_file $spef
+            read_spef $spef
         } else {
-            read_spef_file $spef -path $instance
+            read_spef -path $instance $spef
         }
     }
     set parasitics extracted
