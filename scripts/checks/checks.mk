@@ -198,6 +198,19 @@ test-clock-tree-view:
 	    --sdc func:$(CHECKS_CASES)/wide_block_view.sdc --out $(CHECKS_BUILD)/cases/clock_tree_view,clk_core skew 0.700 ns in u_chan0)
 	@grep -q "clk_core skew 1.052 ns in all" $(CHECKS_BUILD)/cases/clock_tree_view.log || { echo "clock_tree missed the block's skew"; exit 1; }
 
+# Placed cells of a level by kind, against its synthesized netlist
+CELL_KINDS_LEF = $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+.PHONY: cell-kinds test-cell-kinds
+cell-kinds:
+	@mkdir -p $(CHECKS_BUILD)/cell_kinds
+	python3 $(CHECKS_DIR)/cell_kinds.py $(LEVEL) --routed $(call level_results,$(LEVEL))/6_final.def \
+	    --synth $(call level_results,$(LEVEL))/1_2_yosys.v --lef $(CELL_KINDS_LEF) --csv $(CHECKS_BUILD)/cell_kinds/$(LEVEL).csv
+
+test-cell-kinds:
+	$(call expect_failure,cell_kinds,python3 $(CHECKS_DIR)/cell_kinds.py slow_clock_branch \
+	    --routed $(CHECKS_CASES)/cell_kinds_unknown.def --synth $(CHECKS_CASES)/slow_clock_branch.v --lef $(CELL_KINDS_LEF),1 cells match no rule, such as mystery_cell_1)
+
 test-tm2-spacing:
 	$(call expect_failure,tm2_spacing,$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py --def $(CHECKS_CASES)/close_straps.def \
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef,3.00 um apart over 100.00 um)
@@ -238,4 +251,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds
