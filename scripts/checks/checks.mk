@@ -117,7 +117,8 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The top is timed flat, as by flat-timing, and not with the channel's views.
+# The top is timed flat, as by flat-timing, and also as a level with the
+# channel's views of each mode (HOLD_VIEWS, rows named sacc_top views).
 HOLD_OUT = $(CHECKS_BUILD)/hold_by_domain
 HOLD_FLAT = $(filter sacc_top,$(LEVEL))
 hold-by-domain: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb)
@@ -137,6 +138,13 @@ hold-by-domain:
 	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) TIMING_PARTITION_SPEF="$(if $(HOLD_FLAT),$(call shell_signoff_spef,sacc_channel))" \
 	        TIMING_CSV=$(HOLD_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl > $$log 2>&1 || status=1; \
 	        grep -v "^Warning 1010" $$log; \
+	        $(if $(HOLD_FLAT),log=$(HOLD_OUT)/$(LEVEL)_views_$${mode}_$$corner.log; \
+	        TIMING_TOP=$(LEVEL) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_LEVEL_NAME="$(LEVEL) views" \
+	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc TIMING_NETLISTS="$(TIMING_VIEWS)/$(LEVEL).v" \
+	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) \
+	        TIMING_PARTITION_VIEW=$(CHECKS_CHANNEL_VIEWS)$$([ $$mode = shift ] && echo /shift)/sacc_channel_$$corner.lib \
+	        TIMING_CSV=$(HOLD_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/hold_by_domain.tcl > $$log 2>&1 || status=1; \
+	        grep -v "^Warning 1010" $$log;) \
 	    done; \
 	done; \
 	column -s, -t $(HOLD_OUT)/$(LEVEL).csv; \

@@ -25,7 +25,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {$worst ne ""} {
         set shown [format %.3f $worst]
     }
-    lappend rows [list $top $mode $corner $clock $shown $count]
+    lappend rows [list [expr {[info exists ::env(TIMING_LEVEL_NAME)] ? $::env(TIMING_LEVEL_NAME) : $top}] $mode $corner $clock $shown $count]
     if {$count} {
         lappend failures "$mode $corner $clock hold $shown ns at $count endpoints"
     }

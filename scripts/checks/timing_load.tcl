@@ -10,6 +10,9 @@ set mode $::env(TIMING_MODE)
 set top $::env(TIMING_TOP)
 set partition sacc_channel
 set partition_spef [expr {[info exists ::env(TIMING_PARTITION_SPEF)] ? $::env(TIMING_PARTITION_SPEF) : ""}]
+# A partition timed by its Liberty view (the top as a level) instead of its
+# netlist and SPEF (the top flat)
+set partition_view [expr {[info exists ::env(TIMING_PARTITION_VIEW)] ? $::env(TIMING_PARTITION_VIEW) : ""}]
 
 # Liberty of the corner
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,6 +26,7 @@ foreach memory {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
     lappend libraries $sram/${memory}_[lindex $liberty 1]
 }
 
+lappend libraries {*}$partition_view
 foreach file [list {*}$libraries {*}$::env(TIMING_NETLISTS) $::env(TIMING_SPEF) {*}$partition_spef $::env(TIMING_SDC)] {
     if {![file isfile $file]} {
         stop "missing file $file"
@@ -44,14 +48,20 @@ foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $partition"] {
 if {$partition_spef ne "" && ![llength $partitions]} {
     stop "$top holds no instance of $partition to take its SPEF"
 }
-if {$partition_spef eq "" && [llength $partitions]} {
-    stop "$top holds $partition, but no SPEF was given for it"
+if {$partition_spef eq "" && $partition_view eq "" && [llength $partitions]} {
+    stop "$top holds $partition, but neither its SPEF nor its view was given"
 }
+if {$partition_spef ne "" && $partition_view ne ""} {
+    stop "both a SPEF and a view were given for $partition"
+}
+set flat [expr {$partition_spef ne ""}]
 
 # parasitics, the partition's once per instance
 read_spef $::env(TIMING_SPEF)
-foreach instance $partitions {
-    read_spef -path $instance $partition_spef
+if {$flat} {
+    foreach instance $partitions {
+        read_spef -path $instance $partition_spef
+    }
 }
 
 # Only floating outputs (dummy clock loads, unread SRAM ports) may stay
@@ -94,7 +104,7 @@ set_propagated_clock [all_clocks]
 # get the channel SDC's exception, a bound of one core cycle without clock
 # latency and no hold check.
 set core [get_clocks -quiet clk_core]
-if {[llength $partitions] && $core ne ""} {
+if {$flat && $core ne ""} {
     set cycle [get_property $core period]
     foreach clock [get_clocks -quiet adc_clk*] {
         set_max_delay $cycle -ignore_clock_latency -from $clock -to $core
@@ -106,7 +116,7 @@ if {[llength $partitions] && $core ne ""} {
 
 # Two-cycle path from the readout's row settings inside the partitions, as
 # the channel's func SDC gives it
-if {$mode eq "func"} {
+if {$mode eq "func" && $flat} {
     foreach partition $partitions {
         set row_settings [get_cells -quiet "$partition/u_readout/shift* $partition/u_readout/empty_row*"]
         set scaled_registers [get_cells -quiet "$partition/u_readout/even_scaled* $partition/u_readout/odd_scaled*"]
@@ -120,7 +130,7 @@ if {$mode eq "func"} {
     }
 }
 
-puts "$::check: $top $mode $corner, [llength $partitions] partitions [join $partitions { }]"
+puts "$::check: $top $mode $corner, [llength $partitions] partitions [join $partitions { }][expr {$partition_view ne "" ? " by their view [file tail $partition_view]" : ""}]"
 foreach spef [list $::env(TIMING_SPEF) {*}$partition_spef] {
     set note [file rootname $spef].rc
     if {[file isfile $note]} {
