@@ -219,6 +219,15 @@ test-cell-kinds:
 	$(call expect_failure,cell_kinds,python3 $(CHECKS_DIR)/cell_kinds.py slow_clock_branch \
 	    --routed $(CHECKS_CASES)/cell_kinds_unknown.def --synth $(CHECKS_CASES)/slow_clock_branch.v --lef $(CELL_KINDS_LEF),1 cells match no rule, such as mystery_cell_1)
 
+# Pins by edge and layer and the supply straps of a level's hand-off LEF
+.PHONY: pin-summary test-pin-summary
+pin-summary: PIN_LEF ?= $(CHECKS_PROJECT)/build/handoff/$(LEVEL)/$(LEVEL).lef
+pin-summary:
+	python3 $(CHECKS_DIR)/pin_summary.py $(PIN_LEF) --macro $(LEVEL)
+
+test-pin-summary:
+	$(call expect_failure,pin_summary,python3 $(CHECKS_DIR)/pin_summary.py $(CHECKS_CASES)/floating_pin.lef --macro pin_case,pin inner_pin touches 0 edges)
+
 test-tm2-spacing:
 	$(call expect_failure,tm2_spacing,$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py --def $(CHECKS_CASES)/close_straps.def \
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef,3.00 um apart over 100.00 um)
@@ -259,4 +268,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary
