@@ -228,6 +228,17 @@ pin-summary:
 test-pin-summary:
 	$(call expect_failure,pin_summary,python3 $(CHECKS_DIR)/pin_summary.py $(CHECKS_CASES)/floating_pin.lef --macro pin_case,pin inner_pin touches 0 edges)
 
+# Insertion and pin constraints that a level's hand-off Liberty gives the chip
+.PHONY: view-figures test-view-figures
+view-figures:
+	@for view in $(CHECKS_PROJECT)/build/handoff/$(LEVEL)/$(LEVEL)_*.lib; do \
+	    [ -f $$view ] || { echo "view-figures: $(LEVEL) has no hand-off Liberty"; exit 1; }; \
+	    python3 $(CHECKS_DIR)/view_figures.py $$view || exit 1; \
+	done
+
+test-view-figures:
+	$(call expect_failure,view_figures,python3 $(CHECKS_DIR)/view_figures.py $(CHECKS_CASES)/no_tree_view.lib,has no clock tree path)
+
 test-tm2-spacing:
 	$(call expect_failure,tm2_spacing,$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py --def $(CHECKS_CASES)/close_straps.def \
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef,3.00 um apart over 100.00 um)
@@ -268,4 +279,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures
