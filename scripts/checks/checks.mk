@@ -228,6 +228,38 @@ pin-summary:
 test-pin-summary:
 	$(call expect_failure,pin_summary,python3 $(CHECKS_DIR)/pin_summary.py $(CHECKS_CASES)/floating_pin.lef --macro pin_case,pin inner_pin touches 0 edges)
 
+# Worst slack at a level's ports by port group, both modes and corners, with
+# the level's sign-off SPEF; the top as a level, with the channel's views
+PORT_OUT = $(CHECKS_BUILD)/port_budgets
+.PHONY: port-budgets
+port-budgets: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb)
+port-budgets:
+	$(call timing_views,$(LEVEL),$(ODB))
+	@mkdir -p $(PORT_OUT)
+	@echo "level,mode,corner,ports,direction,count,worst_setup_ns,worst_hold_ns" > $(PORT_OUT)/$(LEVEL).csv
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(PORT_OUT)/$(LEVEL)_$${mode}_$$corner.log; \
+	        TIMING_TOP=$(LEVEL) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc TIMING_NETLISTS="$(TIMING_VIEWS)/$(LEVEL).v" \
+	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) \
+	        $(if $(filter sacc_top,$(LEVEL)),TIMING_PARTITION_VIEW=$(CHECKS_CHANNEL_VIEWS)$$([ $$mode = shift ] && echo /shift)/sacc_channel_$$corner.lib) \
+	        TIMING_CSV=$(PORT_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl > $$log 2>&1 || status=1; \
+	        grep "^port_budgets:" $$log; \
+	    done; \
+	done; \
+	column -s, -t $(PORT_OUT)/$(LEVEL).csv; \
+	exit $$status
+
+# A level whose ports fall in no group is rejected.
+.PHONY: test-port-budgets
+test-port-budgets:
+	@rm -f $(CHECKS_BUILD)/cases/port_budgets.csv
+	$(call expect_failure,port_budgets,$(FLAT_CASE) TIMING_SDC=$(CHECKS_CASES)/tight_period.sdc \
+	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel.spef TIMING_CSV=$(CHECKS_BUILD)/cases/port_budgets.csv \
+	    $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl,flat_top has no port in any group)
+
 # Insertion and pin constraints that a level's hand-off Liberty gives the chip
 .PHONY: view-figures test-view-figures
 view-figures:
@@ -279,4 +311,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets
