@@ -17,6 +17,7 @@ set groups {
     scan   {scan_in* scan_out*}
     test   {test_mode scan_en}
     resets {*_rst_n}
+    other  {*}
 }
 
 proc worst {side direction ports} {
@@ -32,7 +33,13 @@ proc worst {side direction ports} {
 }
 
 set rows {}
+# clock ports are no data ports
 set seen {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend seen [get_name $source]
+    }
+}
 foreach {group patterns} $groups {
     foreach direction {input output} {
         set ports {}
