@@ -260,6 +260,11 @@ test-port-budgets:
 	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel.spef TIMING_CSV=$(CHECKS_BUILD)/cases/port_budgets.csv \
 	    $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl,flat_top has no port in any group)
 
+# Tables of the integration notes from the reports' CSV files
+.PHONY: test-csv-table
+test-csv-table:
+	$(call expect_failure,csv_table,python3 $(CHECKS_DIR)/csv_table.py hold $(CHECKS_CASES)/hold_without_slack.csv,lacks the columns)
+
 # Insertion and pin constraints that a level's hand-off Liberty gives the chip
 .PHONY: view-figures test-view-figures
 view-figures:
@@ -311,4 +316,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table
