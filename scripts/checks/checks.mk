@@ -270,7 +270,7 @@ test-csv-table:
 view-figures:
 	@for view in $(CHECKS_PROJECT)/build/handoff/$(LEVEL)/$(LEVEL)_*.lib; do \
 	    [ -f $$view ] || { echo "view-figures: $(LEVEL) has no hand-off Liberty"; exit 1; }; \
-	    python3 $(CHECKS_DIR)/view_figures.py $$view || exit 1; \
+	    python3 $(CHECKS_DIR)/view_figures.py $$view $(if $(filter sacc_channel,$(LEVEL)),--group '(adc)_(data|ovr)\[\d+\]') || exit 1; \
 	done
 
 test-view-figures:
