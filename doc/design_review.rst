@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before the RTL was written, by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases R-1 to R-4. The floorplan change of the first full pass (a larger die, the corner turn held over its SRAMs, the ADC port buffers taken out, and the proposed outline) was read again in the same way and added F-1 to F-8, and the two RTL changes of the freeze (16 FIFO entries with a one-hot read select, and the registered rounding in the readout) added RF-1 to RF-3. The outline and floorplan of the frozen RTL's first build (runs G2, R3 and TR2) added RF-4 to RF-10. Each row below names the failing case, its severity, what the plan now says, and the bench run, assertion or flow run that would fail if the fault came back. Bench runs are named by their plusargs (``+test=...``) in the top-level testbench.
+The plan was reviewed before the RTL was written, by reading it against the requirements and working concrete cases through it: area and pin counts against the floorplan, timing budgets across the partition boundary and the corners, the clock and power plans, and the design's own hazards. A second reading of the plan added the cases R-1 to R-4. The floorplan change of the first full pass (a larger die, the corner turn held over its SRAMs, the ADC port buffers taken out, and the proposed outline) was read again in the same way and added F-1 to F-8, and the two RTL changes of the freeze (16 FIFO entries with a one-hot read select, and the registered rounding in the readout) added RF-1 to RF-3. The outline and floorplan of the frozen RTL's first build (runs G2, R3 and TR2) added RF-4 to RF-10. The closure of the frozen outline (runs TR5, TR6 and the release build R10 and TR7) answered the rows left open, each naming its run; RF-5's earlier answer is corrected there. Each row below names the failing case, its severity, what the plan now says, and the bench run, assertion or flow run that would fail if the fault came back. Bench runs are named by their plusargs (``+test=...``) in the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - Reset synchronizers are scan flops, so a shifted 0 resets a whole domain in shift mode.
      - high
      - Each reset synchronizer passes its pin through when ``test_mode`` is 1, and the pins are held inactive in shift. Reset crossings are listed for ``func``, with a ``shift`` entry of their own.
-     - Open: the scan shift simulation through every chain comes with the routed netlists.
+     - Answered. ``make scan-shift`` shifts an alternating pattern and its complement through every chain of the routed netlists with the reset pins held inactive and ``test_mode`` at 1: six chains in the channel (R9) and 34 at the top (TR5), each out after its own length. A synchronizer that reset its domain in shift would break the pattern of every chain through that domain.
    * - DR-4
      - The zero of a first trace took precedence over forwarding, so at bins 4 and 8 a position kept only the last contribution of its bin.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
      - In shift mode the test clock reached the cfg root near the west pin and the ADC roots deep in each partition, about 3.3 ns of skew block-wide.
      - medium
      - Dedicated test-clock taps: a branch up each partition's west strip for the ADC clock mux, and a padded tap from the top's balanced level for the cfg clock mux.
-     - Open: the clock script on the routed layout, both modes and corners.
+     - Answered by run TR6. ``make clock-tree LEVEL=sacc_top`` with the sign-off parasitics, flat across the partitions: 0.582 ns of block-wide clk_core skew in shift at the slow corner and 0.232 ns at the fast one, the same as in func, with the ADC-domain and cfg_clk registers among the sinks (``runs/clock_figures.rst``).
    * - DR-11
      - The plan's utilization is not the sign-off command's ``utilisation_pct``, which counts the macros (about 78% for a partition at 52%).
      - medium
@@ -95,13 +95,13 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - F-1
      - clk_core insertion to a sink in u_chan3 at the slow corner: the trunk and H took 3.45 ns to the partition pins (run F3) against 2.3 ns planned, and the routed channel adds 1.5 to 1.9 ns, about 5.3 ns against 5.1 ns. Padding the top's registers to the partitions' latency breaks the limit too, and leaving them early breaks the 0.8 ns skew.
      - high
-     - Open. Planned: each partition's ``clk_core`` pin at the foot of its west strip, the trunk and H on the upper metals with a double-width rule, and the budget split again from measured figures.
+     - Answered. The partition pins are at the foot of each west strip and the trunk and H run on Metal4 to TopMetal1 with double width on Metal4 and Metal5 (TR2 on). With the sign-off parasitics the latest clk_core sink of TR6 is at 3.839 ns at the slow corner, flat through the partitions, against 5.1 ns (``runs/clock_figures.rst``). The figure of 3.150 ns given for TR5 before had no wire delay in it; TR5 measured again reads 4.248 ns.
      - ``make clock-tree`` and ``make flat-timing`` on the routed top with the routed channel's views.
    * - F-2
      - The skew split gives the top 0.3 ns, and F3 measured 0.46 ns over the top's sinks, so 0.46 + 0.5 ns inside a partition exceeds the 0.8 ns block-wide limit.
      - medium
-     - Open. Rebalance the leaf that sets the top's target (the reorder buffer's gated registers), or split again on measured figures.
-     - ``make clock-tree LEVEL=sacc_top``, block-wide and flat.
+     - Answered by run TR6. The corner turn's queue entries, not the reorder slots, were the late group: 243 flops behind three gates, 0.6 ns after the rest in TR5, for 1.088 ns of block-wide skew at sign-off parasitics. Each clock gate is now balanced as a side of its own, and TR6 reads 0.582 ns block-wide, with 0.234 ns (func) and 0.289 ns (shift) inside a partition. The price is 686 more hold cells (9.18% of the top's cell area against 10%), listed in the README.
+     - ``make clock-tree LEVEL=sacc_top``, as a level and flat, with the sign-off parasitics.
    * - F-3
      - The outline's utilization was taken over 1,322.44 um of core height, but the rows are 349 x 3.78 = 1,319.22 um. On whole rows and sites the proposed 853.44 um partition gives 52.02%, with almost no margin against a rebuild.
      - medium
@@ -130,8 +130,8 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - F-8
      - The top's nine clk_core chains hold 497 to 499 flops, so about 20 more registers at the top break the 500 limit.
      - low
-     - Open. A tenth clk_core chain at the next top build.
-     - The scan stitch, which stops on a chain over 500 flops.
+     - Decided: nine chains stay. The interface fixes 34 scan port pairs (``scan_in[33:0]``, ``scan_out[33:0]``), nine of them for the top's clk_core flops, and the RTL is frozen, so the count of 4,481 flops on these chains does not grow. A tenth chain would need a 35th pair, a change of the interface for a margin that no frozen design needs. Every build since has 497 to 499 flops on each of these chains (TR2 to TR7).
+     - The scan stitch, which stops on a chain over 500 flops, so a change that adds a register to a full chain fails its build.
    * - RF-1
      - At 16 entries the sign-off crossing list still named ``u_sample_fifo.write_pointer[5]``, which no longer exists, and missed ``read_pointer[4]``, into which synthesis merges the read pointer's top Gray bit.
      - medium
@@ -155,12 +155,12 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-5
      - Block-wide clk_core skew: the top's own sinks spread over 3.455 to 4.301 ns at global route, and the partitions add 0.263 ns of spread inside, so the spread over every flop is about 1.1 ns against 0.8 ns. The top's stage check and ``make clock-tree`` count each partition only by its pin or its latest flop.
      - high
-     - Answered. ``make clock-tree`` counts each partition by its earliest and latest register, the pin's arrival plus the min and max clock tree paths of the channel's view. On the routed top TR2 that reads 0.584 ns of block-wide skew at the slow corner and 0.251 ns at the fast one, and 0.238 ns in each partition, all within the limits. The 1.1 ns came from global-route arrivals.
+     - Answered by run TR6, after a wrong answer. ``make clock-tree`` counts each partition by its earliest and latest register. The figures it gave for TR2 (0.584 ns block-wide) and TR5 (0.622 ns) were timed without wire parasitics, since its own extraction never reached the timer, and the 1.1 ns of global route was right: TR5 reads 1.088 ns with the sign-off parasitics. The check now reads the sign-off SPEF and stops on an unannotated clock driver, and with each clock gate balanced on its own TR6 reads 0.582 ns (``runs/clock_figures.rst``).
      - ``make clock-tree LEVEL=sacc_top`` and ``make flat-timing``.
    * - RF-6
      - With the ADC clock mux beside the FIFO's clock gates, the capture flops' clock arrives 1.49 ns after the pin at the slow corner, against the 0.7 ns that the ADC window was planned for. Hold on the ADC inputs is met (+0.24 ns) only through 29 delay cells on the port nets.
      - medium
-     - Answered by the second choice. The plan's ADC window section now gives the insertion as built, 1.11 to 1.26 ns behind the partition's pin at the slow corner (run R8), with a hold cell at each of the 30 inputs, and the integration notes give the pins' setup and hold needs from the top's sign-off (run TR5).
+     - Answered by the second choice. The plan's ADC window section now gives the insertion as built, 1.11 to 1.26 ns behind the partition's pin at the slow corner (run R8), with a hold cell at each of the 30 inputs, and the integration notes give the pins' setup and hold needs from the top's sign-off (release run TR7: 0.61 ns of setup and 0.52 ns of hold at the slow corner).
      - Sign-off hold on the ADC inputs and the hold-buffer report.
    * - RF-7
      - The outline was taken from run R3, which misses setup at extraction, and the fix for it changes placement, with about 5,300 um2 left before 53%.
