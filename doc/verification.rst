@@ -95,11 +95,21 @@ Known weaknesses
 Coverage
 --------
 
-The sign-off command's coverage check on the top's bench (``build/verif3/signoff_top``, commit a4adfb6) reaches 99.1% of lines (1,021 of 1,030) and 98.9% of branches (449 of 454), against 90% for each, with 31.6 s of simulation. CI runs the coverage check on both levels beside the bench and mutants, and a run on the same RTL (``build/signoff/cov_top``) gave the same figures in 119 s. The branches not reached are the two 32-bit saturation arms of the accumulate loop, the saturation of a channel counter at 0xFFFF, the clear of ``REFUSED_TRIGGERS`` and the removal of a second queued descriptor. None of them can be reached at the top's ports in a run of this length (see the mutant survivors).
+The sign-off command's coverage check on the frozen RTL, in the sign-off runs of ``make signoff`` from a clean checkout (runs R9 and TR5, and with the same figures in the release build, R10 and TR7), reaches 99.1% of lines (1,042 of 1,051) and 98.9% of branches (455 of 460) on the top's bench, and 98.4% of lines (570 of 579) and 97.8% of branches (225 of 230) in the channel, which is measured through the top's bench as ``sacc_tb.dut.u_chan0`` to ``u_chan3``; at least 90% is required of each. The five branches not reached are the same at both levels: the two 32-bit saturation arms of the accumulate loop (``chan_accum_lane.sv``, lines 191 and 193), the saturation of a channel counter at 0xFFFF (``chan_csr.sv``, line 44), the clear of ``REFUSED_TRIGGERS`` (``chan_csr.sv``, line 114) and the removal of a second queued descriptor (``chan_trace_ctrl.sv``, line 195). None of them can be reached at the top's ports in a run of this length (see the mutant survivors). The earlier figure of 1,021 of 1,030 lines came from a commit before the freeze; the frozen RTL has 21 more lines in the count. CI runs the coverage check on both levels beside the bench and mutants.
+
+Gate-level simulation
+---------------------
+
+The sign-off command's gatesim check ran every one of the twelve bench runs on the synthesized netlist and on the final routed netlist of each level, each from four start states (three random seeds and all ones): 24 items at each level, all passed, in the sign-off runs of R9 (1,261 s) and TR5 (2,522 s), and again in the release build's runs of R10 (669 s) and TR7 (2,629 s). The runs use the kit's cell models with zero delay, so they show the netlists' function and reset behaviour, not their timing, which the sign-off timing checks and ``make flat-timing`` cover.
 
 Other checks
 ------------
 
-The project's four-state simulation (``make four-state``, Icarus) drives every input to a known value, asserts and releases each reset, and checks the nine single-bit outputs of ``sacc_top`` for X and Z in every core cycle: none in 1,153 cycles (commit 5a3df5b). The scan shift simulation (``make scan-shift``) passed an alternating pattern and its complement through every chain of the placed databases of both levels: 370, 361, 362, 429, 419 and 418 flops in the channel and 497 to 499 flops in each of the top's nine clk_core chains.
+The project's four-state simulation (``make four-state``, Icarus) drives every input to a known value, asserts and releases each reset, and checks the nine single-bit outputs of ``sacc_top`` for X and Z in every core cycle: none in 1,153 cycles (``make signoff`` from a clean checkout, at R9 and TR5, and in the release build).
 
-Not run yet: gate-level simulation of the synthesized and final netlists, and the scan shift simulation on the routed netlists.
+The scan shift simulation (``make scan-shift``) shifts an alternating pattern and its complement through every chain of the routed netlists, with the chain lengths of the scan stitch report, in ``make signoff``:
+
+- the channel (R9, and R10 in the release build): six chains of 197, 190, 190, 445, 436 and 435 flops, each out after as many cycles as it has flops;
+- the top (TR5, TR6, and TR7 in the release build): 34 chains, 24 through the four partitions, nine clk_core chains of 497 to 499 flops and the cfg_clk chain of 90, each out after its own length.
+
+This answers design review row DR-3: the reset synchronizers pass their pins through in test mode, and a shifted pattern crosses every reset synchronizer's scan flop without resetting a domain.
