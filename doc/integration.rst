@@ -6,7 +6,35 @@ Mbabane-SACC is delivered as one hard macro, ``sacc_top``, 3,600 by 1,800 um, wi
 Placement
 ---------
 
-The block is placed in R0 so that its north edge faces the four ADC interfaces, its west edge the housekeeping processor and the synthesizer controller, and its south edge the DMA engines and the fitting engine. ``clk_core`` enters within 30 um of the southwest corner, so the chip clock pad should be near that corner. The outline is 3,600 by 1,800 um for the first full pass and is fixed from the routed cell area once the RTL is frozen. The LEF delivered with the block gives the final outline and every pin position.
+The block is placed in R0 so that its north edge faces the four ADC interfaces, its west edge the housekeeping processor and the synthesizer controller, and its south edge the DMA engines and the fitting engine. ``clk_core`` enters within 30 um of the southwest corner, so the chip clock pad should be near that corner. The LEF delivered with the block gives the outline and every pin position.
+
+The outline was fixed at the RTL freeze. Figures of the release (runs R10 and TR7), the pins and straps as ``make pin-summary`` reads them from the hand-off LEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - the specification
+     - as built
+   * - block outline
+     - at most 6,480,000 um2 (3,600 x 1,800 um, 2:1)
+     - 3,600 x 1,800 um, 6,480,000 um2 (sign-off goal passed)
+   * - partition outline
+     - at most 1,028,280 um2 (820 x 1,254 um)
+     - 820 x 1,254 um, 1,028,280 um2, four in a row 20 um below the north edge at a pitch of 849.6 um
+   * - north edge pins
+     - the four ADC interfaces
+     - 128 on Metal2, 32 above each partition: ``adcN_rst_n``, ``adcN_data[27:0]``, ``adcN_ovr[1:0]``, ``adcN_clk``, from x = 361 um (channel 0) to x = 3,030 um (channel 3)
+   * - south edge pins
+     - the DMA streams, the fitting engine and test
+     - 325 on Metal2: ``scan_in`` and ``scan_out`` from x = 187 to 2,718 um, below the partitions whose chains they serve (east of x = 1,827 um in the 30 um gaps between the corner-turn SRAMs), ``test_mode`` and ``scan_en`` at x = 1,369 um, ``row_*`` from x = 1,420 to 1,541 um, ``spec_*`` from 1,562 to 1,683 um and ``tile_*`` from 1,685 to 1,806 um, west of the SRAM row
+   * - west edge pins
+     - clocks, resets, register port, synthesizer controls
+     - 97 on Metal3 from y = 20.2 um (``clk_core``) to 307.9 um: ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` and ``synth_*``
+   * - supply
+     - chip power on TopMetal2
+     - 36 ``VDD`` and 36 ``VSS`` straps on TopMetal2, 4 um wide at a 50 um pitch each, east to west from x = 15.36 to 3,584.64 um, ``VSS`` centres from y = 34.75 um and ``VDD`` centres 6 um above them
 
 The block routes signals on Metal1 to TopMetal1 everywhere inside its outline and carries its power straps on TopMetal2, so no chip-level signal may cross it. Channel N's ADC pins sit on the north edge directly above partition N, from channel 0 at the west end to channel 3 at the east end.
 
@@ -67,34 +95,52 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout (``make handoff``). The figures below come from the signed-off channel (run R8, built again without change as R9) and the top built around it by ``make signoff`` (run TR5).
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The release views come from the release build (runs R10 and TR7, ``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 30 24 30
 
    * - view
-     - contents
-   * - GDS
-     - the full layout of ``sacc_top`` with the four partitions merged in
-   * - LEF
-     - outline, signal pins, TopMetal2 supply pins and obstructions on every layer up to TopMetal1
-   * - Liberty
-     - timing models of the block in ``func`` and in ``shift`` at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a session with that mode and corner alone (``sacc_top_CORNER.lib`` and ``sacc_top_shift_CORNER.lib``)
-   * - netlist
-     - final Verilog of ``sacc_top`` and ``sacc_channel`` with scan stitched
-   * - SPEF
-     - extracted parasitics of each level at each corner, slow with maximum RC and fast with minimum RC
-   * - SDC
-     - constraints of the block's pins for ``func`` and ``shift``
-   * - databases
-     - the routed partition and top databases
-   * - RTL
-     - the frozen RTL, for simulation of the block in the chip testbench
+     - for
+     - from
+     - checked against
+   * - routed database (``LEVEL.odb``)
+     - ECOs and any further work in OpenROAD
+     - ``6_final.odb`` of the flow's final stage
+     - the sign-off run of the level, which reads this database
+   * - GDS (``LEVEL.gds``)
+     - the chip's tape-out merge; the top's GDS holds the four partitions
+     - ``6_final.gds``, written by KLayout from the routed database
+     - the sign-off command's DRC and LVS of the level
+   * - LEF (``sacc_top.lef``, ``sacc_channel.lef``)
+     - chip floorplanning and routing: outline, signal pins, supply pins and obstructions on every layer up to TopMetal1
+     - ``write_abstract_lef`` of the routed database; the channel's LEF blocks every layer over its whole outline
+     - ``make pin-summary`` (pins by edge and layer, straps), and the top's own build, which places the channel from its LEF
+   * - Liberty, ``func`` (``LEVEL_CORNER.lib``)
+     - chip timing in functional mode at the slow, typical and fast corners
+     - ``write_timing_model`` of the routed database in a session of its own for each mode and corner, with the level's sign-off extraction of that corner
+     - ``make view-figures`` against the sign-off figures: the ADC pins' setup and hold, and the clock insertion against ``make clock-tree``
+   * - Liberty, ``shift`` (``LEVEL_shift_CORNER.lib``)
+     - chip timing in scan shift: the ADC-domain and cfg_clk pins on ``clk_core``
+     - the same, with the shift constraints; the top's shift views with the channel's shift views
+     - the top's sign-off in shift, which reads the channel's shift views
+   * - netlist (``LEVEL.v``)
+     - gate-level simulation and chip-level LVS; scan stitched
+     - ``6_final.v``
+     - the sign-off command's gate-level simulation (every bench run from four start states) and ``make scan-shift``
+   * - SPEF (``LEVEL_CORNER.spef``)
+     - chip-level timing with the block's own parasitics
+     - the level's sign-off extraction at each corner: slow with maximum RC, fast with minimum RC
+     - the sign-off timing of the level, which reads the same files, and ``make flat-timing``
+   * - SDC (``LEVEL.func.sdc``, ``LEVEL.shift.sdc``)
+     - the constraints under which the block was signed off
+     - ``constraints/``
+     - the sign-off command's SDC checks in both modes
 
-The Liberty model is written from an SDC without the clock port's driving cell, so that the cell's delay is not counted into every arc a second time. The SRAM timing inside the views rests on the kit's SRAM Liberty.
+The Liberty model is written from an SDC without the clock port's driving cell, so that the cell's delay is not counted into every arc a second time. It leaves out the clock uncertainty (0.26 ns for setup, 0.05 ns for hold), which the chip's own timing adds. The SRAM timing inside the views rests on the kit's SRAM Liberty.
 
-A ``shift`` model is needed because the clock muxes change the picture. In ``shift`` the ADC and cfg_clk registers are clocked from ``clk_core``, so the ``adcN_data`` and scan pins of the ADC-domain chains are timed against ``clk_core`` there, and ``adcN_clk`` has no arc. The functional model cannot show this. The channel's own views come in the same two modes, and the top's flow reads the ``shift`` ones in its shift-mode checks and hold repair.
+A ``shift`` model is needed because the clock muxes change the picture. In ``shift`` the ADC and cfg_clk registers are clocked from ``clk_core``, so the ``adcN_data`` and scan pins of the ADC-domain chains are timed against ``clk_core`` there, and ``adcN_clk`` has no arc. The functional model cannot show this. The channel's own views come in the same two modes, and the top's flow and its sign-off read the ``shift`` ones in shift.
 
 Clocks and resets at the boundary
 ---------------------------------
@@ -184,7 +230,7 @@ Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]
    * - corners
      - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), 5% derate, setup uncertainty 0.26 ns, hold uncertainty 50 ps
 
-The figures below are taken from the sign-off timing of the top (run TR5, with the channel's timing views of run R9), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The clock figures come from ``make clock-tree``, which reads the channel's registers from its timing view, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
+The figures below are taken from the sign-off timing of the top in the release build (run TR7, with the channel's views of run R10 timed with its sign-off extraction), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The slack includes the 0.26 ns setup and 0.05 ns hold uncertainty. The clock figures come from ``make clock-tree`` flat through the partitions' netlists with the sign-off parasitics, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
 
 .. list-table::
    :header-rows: 1
@@ -196,32 +242,28 @@ The figures below are taken from the sign-off timing of the top (run TR5, with t
      - fast corner
    * - setup needed at the pins (data valid before the edge)
      - 0.05 ns
-     - 0.58 ns
-     - 0.35 ns
+     - 0.61 ns
+     - 0.34 ns
    * - hold needed at the pins (data valid after the edge)
      - 0.47 ns
-     - 0.54 ns
+     - 0.52 ns
      - 0.31 ns
    * - setup slack against the window
      - 4.45 ns
-     - 3.916 ns
-     - 4.148 ns
+     - 3.888 ns
+     - 4.157 ns
    * - hold slack against the window
      - 0.53 ns
-     - 0.460 ns
-     - 0.691 ns
-   * - clock insertion to the capture flops, min and max
+     - 0.478 ns
+     - 0.689 ns
+   * - clock insertion to the ADC-domain registers, min and max
      - 0.7 ns
-     - 1.32 to 1.47 ns (every ADC-domain register)
-     - 0.57 to 0.65 ns (every ADC-domain register)
-   * - clock insertion to any ADC-domain sink, max
-     - at most 2.7 ns
-     - 1.466 ns
-     - 0.652 ns
-   * - spread of the capture flops' clock arrivals
+     - 1.498 to 1.656 ns
+     - 0.593 to 0.673 ns
+   * - spread of those arrivals
      -
-     - 0.144 ns (every ADC-domain register)
-     - 0.082 ns (every ADC-domain register)
+     - 0.155 ns
+     - 0.079 ns
    * - hold cells on the ADC inputs
      - none
      - one at each of a channel's 30 inputs, inside the channel
@@ -235,40 +277,238 @@ The figures below are taken from the sign-off timing of the top (run TR5, with t
      - 3.5 fF (one sg13g2_buf_4 input, wire not counted)
      - 4.0 fF (the same)
 
+The top's hand-off Liberty asks 0.353 ns of setup and 0.427 ns of hold at the slow corner, and 0.082 and 0.245 ns at the fast one at the ADC pins (``make view-figures``): the same window less the uncertainty, which a view leaves to the chip's timing (0.61 - 0.26 = 0.35 ns of setup; 0.52 - 0.05 = 0.47 ns of hold, of which the view's 0.427 ns is 0.045 ns short, since it carries no derate). The view's ``adcN_clk`` insertion, 0.161 to 0.188 ns at the slow corner, reaches only the partition's pin; its ``clk_core`` insertion, 3.047 to 3.732 ns, covers the top's own registers.
+
 Boundary figures
 ----------------
 
+Figures of the release build (runs R10 and TR7, ``runs/release_1_0.rst``). The clock figures come from ``make clock-tree LEVEL=sacc_top`` flat through the partitions' netlists, with each level's sign-off extraction at each corner (slow with maximum RC, fast with minimum RC), and count late arrivals with the SDC's 5% derate. ``clk_core`` enters at the west edge, 20.2 um above the southwest corner, on Metal3.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 18 24 24
 
    * - figure
-     - limit
+     - the specification
      - ``func``
      - ``shift``
-   * - clk_core insertion, min, mean and max
-     - max 5.1 ns
-     - 2.528 to 3.150 ns slow, 1.099 to 1.371 ns fast (mean not computed)
+   * - clk_core insertion to a partition's ``clk_core`` pin
+     -
+     - 1.453 to 1.474 ns slow
      - the same
+   * - clk_core insertion to any sink, min and max
+     - max 5.1 ns
+     - 3.256 to 3.839 ns slow, 1.432 to 1.665 ns fast
+     - the same, with the ADC-domain and cfg_clk registers among the sinks
+   * - clk_core mean arrival at the port registers (sign-off ``clock_arrival``)
+     -
+     - 3.326 ns slow, 1.454 ns fast
+     - 3.323 ns slow, 1.453 ns fast
    * - clk_core skew, block-wide
      - 0.8 ns
-     - 0.622 ns slow, 0.272 ns fast
+     - 0.582 ns slow, 0.232 ns fast
      - the same
    * - clk_core skew, within a partition
      - 0.5 ns
-     - 0.251 ns slow, 0.109 ns fast
-     - 0.379 ns slow, 0.171 ns fast
-   * - hold slack, slow and fast corner
+     - 0.234 ns slow, 0.098 ns fast
+     - 0.289 ns slow, 0.098 ns fast
+   * - adcN_clk insertion, min and max; skew
+     - max 2.7 ns; 0.5 ns
+     - 1.498 to 1.656 ns and 0.155 ns slow, 0.593 to 0.673 ns and 0.079 ns fast
+     - no clock (held low)
+   * - cfg_clk insertion; skew
+     -
+     - 0.723 to 0.731 ns and 0.009 ns slow
+     - on clk_core
+   * - hold slack, slow and fast corner (sign-off)
      - 0
-     - +0.232 ns, +0.040 ns
-     - +0.228 ns, +0.039 ns
-   * - power at the typical corner
+     - +0.223 ns, +0.023 ns
+     - +0.223 ns, +0.022 ns
+   * - power at the typical corner (sign-off)
      -
-     - 131.3 mW, each channel 19.7 mW of it
+     - 132.2 mW, each channel 19.7 mW of it
      -
-   * - static IR drop, top and partition
+   * - static IR drop, top and partition (sign-off)
      - 1.5% each
-     - 0.076% and 0.044%
+     - 0.068% and 0.044%
      -
 
-The clock figures come from ``make clock-tree`` on the top of run TR5 (block-wide, with each partition's registers from its timing view of the same mode) and on the channel of run R8 (within a partition). Hold slack, power and IR drop come from the sign-off runs of TR5 and R9.
+Hold slack by clock domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst hold slack of the paths captured by each clock, from ``make hold-by-domain LEVEL=sacc_channel`` and ``make hold-by-domain LEVEL=sacc_top`` (commit 47a3cbc of the scripts) on the release build, with each level's sign-off SPEF at each corner. "Top, views" times the top as a level, with the channel's Liberty view of each mode for the partitions, as the sign-off command does; "flat" reads the channel's netlist and SPEF into each partition. No path fails in any row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - level
+     - capturing clock
+     - func slow, ns
+     - func fast, ns
+     - shift slow, ns
+     - shift fast, ns
+   * - channel
+     - adc_clk
+     - 0.318
+     - 0.107
+     - no clock
+     - no clock
+   * - channel
+     - clk_core
+     - 0.327
+     - 0.076
+     - 0.327
+     - 0.069
+   * - top, views
+     - adc_clk0
+     - 0.478
+     - 0.192
+     - no clock
+     - no clock
+   * - top, views
+     - adc_clk1
+     - 0.479
+     - 0.230
+     - no clock
+     - no clock
+   * - top, views
+     - adc_clk2
+     - 0.479
+     - 0.518
+     - no clock
+     - no clock
+   * - top, views
+     - adc_clk3
+     - 0.478
+     - 0.263
+     - no clock
+     - no clock
+   * - top, views
+     - cfg_clk
+     - 0.462
+     - 0.160
+     - no clock
+     - no clock
+   * - top, views
+     - clk_core
+     - 0.223
+     - 0.023
+     - 0.223
+     - 0.022
+   * - top, flat
+     - adc_clk0
+     - 0.343
+     - 0.107
+     - no clock
+     - no clock
+   * - top, flat
+     - adc_clk1
+     - 0.340
+     - 0.107
+     - no clock
+     - no clock
+   * - top, flat
+     - adc_clk2
+     - 0.341
+     - 0.107
+     - no clock
+     - no clock
+   * - top, flat
+     - adc_clk3
+     - 0.343
+     - 0.107
+     - no clock
+     - no clock
+   * - top, flat
+     - cfg_clk
+     - 0.462
+     - 0.160
+     - no clock
+     - no clock
+   * - top, flat
+     - clk_core
+     - 0.241
+     - 0.032
+     - 0.251
+     - 0.028
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delay of each port group is the specification's; what the block leaves of the cycle is the worst slack of the paths from or to those ports, from ``make port-budgets LEVEL=sacc_top`` on the release build (the top with the channel's views and its sign-off SPEF). In ``shift`` every port has 20 ns outside of the 50 ns test cycle. ``test_mode`` and ``scan_en`` are held by case analysis and so have no timed path, and the reset pins are bounded by ``set_max_delay`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - ports
+     - outside delay in func (the specification's)
+     - func: setup slow / hold fast, ns
+     - shift: setup slow / hold fast, ns
+   * - adc inputs (120)
+     - 1 to 8 ns against the clock at the pin
+     - 3.887 / 0.689
+     - 27.769 / 0.179
+   * - row inputs (1)
+     - 0 to 4.3 ns
+     - 0.776 / 0.290
+     - 26.381 / 0.289
+   * - row outputs (84)
+     - 0 to 4.3 ns
+     - 2.861 / 0.149
+     - 28.466 / 0.150
+   * - tile inputs (84)
+     - 0 to 4.3 ns
+     - 1.829 / 0.023
+     - 27.434 / 0.022
+   * - tile outputs (1)
+     - 0 to 4.3 ns
+     - 3.291 / 0.228
+     - 28.896 / 0.229
+   * - spec inputs (1)
+     - 0 to 3.9 ns
+     - 1.914 / 0.299
+     - 27.119 / 0.298
+   * - spec outputs (84)
+     - 0 to 3.9 ns
+     - 3.422 / 0.128
+     - 28.627 / 0.129
+   * - synth inputs (1)
+     - 0 to 4.8 ns
+     - 0.533 / 0.204
+     - 26.638 / 0.203
+   * - synth outputs (9)
+     - 0 to 4.8 ns
+     - 1.683 / 0.195
+     - 27.788 / 0.197
+   * - reg inputs (50)
+     - 0 to 10 ns
+     - 6.725 / 0.348
+     - 26.332 / 0.299
+   * - reg outputs (33)
+     - 0 to 10 ns
+     - 8.432 / 0.386
+     - 28.576 / 0.325
+   * - scan inputs (34)
+     - 0 to 3.5 ns
+     - 2.439 / 0.103
+     - 25.876 / 0.102
+   * - scan outputs (34)
+     - 0 to 3.5 ns
+     - 0.612 / 0.181
+     - 25.417 / 0.182
+   * - test inputs (2)
+     - -
+     - unconstrained / unconstrained
+     - unconstrained / unconstrained
+   * - resets inputs (6)
+     - -
+     - 6.241 / unconstrained
+     - unconstrained / unconstrained
+   * - other inputs (5)
+     - -
+     - - / -
+     - unconstrained / unconstrained
+
+The two tables were written by ``scripts/checks/csv_table.py`` (commit 73c6662) from the reports' CSV files of the release build. The "other" rows in ``shift`` are ``adcN_clk`` and ``cfg_clk``, which are no clocks there.

@@ -410,5 +410,41 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 539,916 (27.9% of the top's core)
      - Sign-off from a clean checkout
+   * - TR6
+     - sacc_top
+     - 4ee812a, each clock gate balanced on its own, channel views from the sign-off extraction, R9's channel; a second checkout
+     - detailed route, GDS, sign-off PASS (``--record``)
+     - 28,373
+     - +0.533 (sign-off)
+     - 0
+     - +0.022 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 552,799 (28.6% of the top's core)
+     - Clock figures at sign-off parasitics
+   * - R10
+     - sacc_channel
+     - 0c70ff7, release build, ``make signoff SIGNOFF_FLAGS=--release``
+     - detailed route, GDS, views of both modes, sign-off PASS with ``--release``
+     - 11,153
+     - +0.213 (sign-off)
+     - 0
+     - +0.069 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 211,167 (52.1%)
+     - Release 1.0
+   * - TR7
+     - sacc_top
+     - 0c70ff7, release build, R10's views
+     - detailed route, GDS, sign-off with ``--release``: FAIL on the record of TR5, then PASS against that of TR6
+     - 28,373
+     - +0.533 (sign-off)
+     - 0
+     - +0.022 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 552,799 (28.6% of the top's core)
+     - Release 1.0
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

@@ -1,57 +1,59 @@
 # Mbabane-SACC
 
-Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2.
+Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2, in a 3,600 by 1,800 um hard macro with the four 820 by 1,254 um partitions inside.
 
 <img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
-The block is signed off. `make signoff` rebuilt both levels from a clean checkout, from the frozen RTL to GDS at the outline of the RTL freeze (820 by 1,254 um partitions in a 3,600 by 1,800 um die), ran the sign-off command on each and the project's own checks, and passed every step. The channel (run R9, the same layout as R8) ends SIGNOFF PASS with 29 checks passed, and the top (run TR5) ends SIGNOFF PASS with 31. The rebuild is recorded in `runs/clean_signoff.rst`, the closure runs before it in `runs/channel_closure.rst` and `runs/top_closure.rst`, the run table in `runs/runs.rst` and the recorded figures in `runs/signoff.csv`.
-
 ## Targets and measured results
 
-Figures are from the runs in `runs/runs.rst`. R9 and TR5 are the `make signoff` rebuild from a clean checkout (`runs/clean_signoff.rst`). R8, built from commit e0e33bb, has the same channel layout as R9.
+Release 1.0 (see the last section) is the release build of commit 0c70ff7: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`, which built the channel (run R10) and the top around it (run TR7), ran the sign-off command on both with the release bars and ran the project's own checks (`runs/release_1_0.rst`). Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period | 8.695 ns | channel setup +0.213 ns, top +0.527 ns (sign-off, func, slow); flat across the hierarchy +0.248 ns (`make flat-timing`) | R9, TR5 |
-| hold, both modes and corners | no violation | channel +0.069 ns, top +0.039 ns (sign-off, shift, fast); flat +0.062 ns | R9, TR5 |
-| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 11,153 placed | S3, R9 |
-| top cells | about 15,000 planned, 30,000 limit | 18,829 synthesized, 27,573 placed | TR5 |
-| utilization per partition | 52% | 52.1% (`make utilization`) | R9 |
-| channels between partitions | at most 30 um | 29.6 um | TR5 |
-| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end (`make scan-shift`) | R9, TR5 |
-| channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench, R9 |
-| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench, TR5 |
-| coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage, R9 and TR5 runs |
-| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants, R9 and TR5 runs |
-| clk_core insertion | 5.1 ns pin to any sink | at most 3.150 ns (slow, `make clock-tree`) | TR5 |
-| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.622 ns; channel 0.251 ns func, 0.379 ns shift (slow, `make clock-tree`) | TR5, R9 |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.466 ns from the block's pin, skew 0.144 ns (slow) | TR5 |
-| hold buffers | at most 10% of cell area per level | channel 1.91%, top 7.33% (`make hold-buffers`) | R9, TR5 |
-| static IR drop | 1.5% per level | channel 0.044%, top 0.076% (sign-off ir) | R9, TR5 |
-| antennas | none | none at either level (sign-off antenna) | R9, TR5 |
-| DRC | none | none at either level (sign-off drc; the top without the kit's extra rules, as at a release) | R9, TR5 |
-| LVS | clean | clean at both levels | R9, TR5 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR5 |
+| sign-off | SIGNOFF PASS at each level, with the release bars | channel: SIGNOFF PASS with `--release`, 30 checks passed; top: SIGNOFF PASS with `--release`, 31 checks passed, against the figures recorded from TR6 (the build's own run failed only the comparison with the older record) | R10, TR7 |
+| outline | 1,028,280 um2 a partition, 6,480,000 um2 the block (the specification's goals) | 820 x 1,254 = 1,028,280 um2 and 3,600 x 1,800 = 6,480,000 um2 (sign-off goals, passed) | R10, TR7 |
+| clk_core period | 8.695 ns | setup slack channel +0.213 ns, top +0.533 ns (sign-off, func, slow); flat across the hierarchy +0.213 ns (`make flat-timing`) | R10, TR7 |
+| hold, both modes and corners | no violation | channel +0.069 ns, top +0.022 ns (sign-off, fast); flat +0.028 ns (shift, fast) | R10, TR7 |
+| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 11,153 placed | R10 |
+| top cells | about 15,000 planned, 30,000 limit | 18,829 synthesized, 28,373 placed (by kind in the plan, Sizes) | TR7 |
+| utilization per partition | 52% | 52.1% (`make utilization`) | R10 |
+| channels between partitions | at most 30 um | 29.6 um | TR7 |
+| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end (`make scan-shift`) | R10, TR7 |
+| channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench |
+| spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench |
+| coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants |
+| clk_core insertion | 5.1 ns from the pin to any sink | at most 3.839 ns, flat through the partitions (slow, `make clock-tree`) | TR7 |
+| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.582 ns; in a partition 0.234 ns in func, 0.289 ns in shift (slow) | TR7 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.656 ns from the block's pin, skew 0.155 ns (slow) | TR7 |
+| hold buffers | at most 10% of cell area per level | channel 1.91%, top 9.18% (`make hold-buffers`) | R10, TR7 |
+| static IR drop | 1.5% per level | channel 0.044%, top 0.068% (sign-off ir) | R10, TR7 |
+| antennas | none | none at either level (sign-off antenna) | R10, TR7 |
+| DRC | none | none at either level (sign-off drc; the top without the kit's extra rules, which the sign-off command leaves out above 10,000 cells) | R10, TR7 |
+| LVS | clean | clean at both levels | R10, TR7 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR7 |
 
-The own clock-tree check reads nominal extraction, while sign-off scales it by 1.12 at the slow corner, so its insertion figures are slightly low.
+The clock figures are measured with the parasitics of each level's sign-off run at each corner, flat through the partitions' netlists at the top (`runs/clock_figures.rst`). Until run TR5 the project's clock check had timed its databases without wire parasitics, and its figures (0.622 ns of block-wide skew) were too low; measured again, TR5 had 1.088 ns, and the top's clock balance was changed to meet 0.8 ns.
 
-The sign-off command takes one Liberty view of a macro for each corner, and the channel's view is the functional one. At the top it therefore times `shift` without the partitions' ADC-domain pins (`adcN_data`, `adcN_ovr` and the scan pins of chains 0 to 2 of each partition), whose flops the test clock reaches through the channel's clock mux. Those paths are timed by `make flat-timing`, which reads the channel's netlist, and by the top flow's shift checks and shift hold repair, which read the channel's `shift` views.
+The top's sign-off times `shift` with the channel's shift views, in which the partitions' ADC-domain pins and their chains 0 to 2 are on `clk_core`, as the channel's clock muxes make them in test mode. The configuration names the slow and fast corners a second time for `shift` (`slow_1p08V_125C_rcmax`, `fast_1p32V_m40C_rcmin`, the same library and RC), so that the channel's macro can carry a view for each mode (`signoff/sacc_top.toml`).
 
 ## Using it
 
-The project needs the installed tools of the chip machine: OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, Yosys with read_slang, Verilator, Python 3, and the `signoff` command, which is the project's sign-off.
+The project needs the installed tools of the chip machine: OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: testbench and mutants at both levels, model cases, the channel through placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: testbench and mutants at both levels, model cases, the channel through placement with its checks, `signoff run --early` on both levels, and each own check against its bad case |
 | `make bench` | the testbench on the RTL of both levels |
 | `make place-channel`, `make place-top` | a level through placement and timing repair, with the place checks |
 | `make cts-channel`, `make route-channel`, `make gds-channel` | the channel's later stages |
-| `make abstract-channel` | the channel's LEF and its Liberty views of both modes for the top, one corner and mode per session (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
+| `make abstract-channel` | the channel's LEF and its Liberty views of both modes for the top, one corner and mode per session, timed with the sign-off command's extraction of each corner (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
 | `make cts-top`, `make grt-top`, `make route-top`, `make gds-top` | the top's later stages |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, with a manifest |
-| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization` | the project's own checks; `make test-checks` and `make test-utilization` show each one failing on a bad input |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
+| `make handoff` | routed database, GDS, LEF, Liberty of each mode and corner, netlist, SPEF of each corner and SDC of each mode for both levels in `build/handoff`, with a manifest of sizes and checksums |
+| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization` | the project's own checks, each with `LEVEL=sacc_channel` or `LEVEL=sacc_top` where it applies |
+| `make cell-kinds`, `make port-budgets`, `make pin-summary`, `make view-figures` | reports: placed cells by kind, slack at the ports by group, pins and straps of the hand-off LEF, and the figures of the hand-off Liberty |
+| `make test-checks`, `make test-utilization` | each own check and report failing on its bad input in `tests/cases/checks` |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything that is generated.
 
@@ -62,17 +64,30 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model |
-| `tests/` | model cases (`tests/cases/`, with their generator) and the model test |
+| `tests/` | model cases (`tests/cases/`, with their generator), the model test and the own checks' bad cases |
 | `constraints/` | SDC for `func` and `shift` at both levels |
-| `flow/` | flow configuration and the floorplan, pin, macro, power-grid and scan scripts |
+| `flow/` | flow configuration and the floorplan, pin, macro, power-grid, clock and scan scripts |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | the specification (`plan.rst`), the interface, integration notes and the design review |
-| `runs/` | the run table, run records and layout pictures |
+| `doc/` | the specification (`plan.rst`), the interface, the integration notes, verification and the design review |
+| `runs/` | the run table, run records, recorded figures and layout pictures |
 
-## Status
+## Release 1.0
 
-Closed: the full-size RTL, now frozen, the interface specification, the reference model, a twelve-run testbench that passes on the RTL and the netlists of both levels and catches enough mutants at both (survivors and weaknesses in `doc/verification.rst`), coverage in CI, the constraints for both modes, both levels rebuilt by `make signoff` from a clean checkout to GDS and passing the sign-off command, the clock trees in both modes, and the project's own checks, each shown failing on a bad input.
+Release 1.0 is the block as built from commit 0c70ff7 by `make signoff` in a fresh clone (runs R10 and TR7), with the hand-off views that `make handoff` built from that build (`doc/integration.rst`, Hand-off views). Both levels end SIGNOFF PASS with the release bars, the project's own checks pass on the build, and the hand-off views (15 for each level) were built from it. The one step of `make signoff` that did not pass was the top's sign-off, on the comparison with the figures then recorded, which were TR5's; the figures were recorded from TR6, which has the same layout, in commit d38d878, and the top's `--release` run on the release build against them passed (`runs/release_1_0.rst`).
 
-Open:
+Closed:
 
-- The kit's extra DRC rules and its density rules were not run on the top. The sign-off command leaves the extra rules out above 10,000 cells, as at a release, and the block has no metal fill of its own.
+- The frozen RTL, the interface, the reference model and a twelve-run testbench that passes on the RTL and on the synthesized and routed netlists of both levels from four start states, with coverage and mutant figures above the limits (`doc/verification.rst`).
+- Both levels built from a clean checkout to GDS at the frozen outline, with the sign-off command's release bars: function, logic, timing in both modes at every corner, layout, DRC, LVS, antennas, IR drop, power, the outline goals and the recorded figures.
+- The clock targets at sign-off parasitics, at each level and flat across the hierarchy, in both modes and at both corners (`runs/clock_figures.rst`).
+- The top's sign-off in `shift` with the channel's shift views.
+- The project's own checks on the release build: scan shift through the channel's 6 chains and the block's 34, hold-buffer area, clock trees, flat timing, hold by domain, TopMetal2 spacing, utilization and the four-state check, each shown failing on a bad input.
+
+Open, with reasons:
+
+- Hold cells take 9.18% of the top's cell area against 10%. The clock gates of the reorder slots are each padded on their own since TR6, which costs 686 hold cells against TR5; a common pad at each gate tap would recover most of them, and is not built (the plan, Sizes).
+- The kit's extra DRC rules and its density rules were not run on the top. The sign-off command leaves the extra rules out above 10,000 cells, and with them the deck had not ended after three hours on the first pass's layout; the block has no metal fill of its own, which the chip's fill must supply.
+- The flow's own `make lvs` is not used (it fails as installed); LVS is the sign-off command's.
+- The digests of the flow's stages hold absolute paths, so a build folder moved to another checkout path runs its stages again.
+- The top's hand-off Liberty carries no derate, so at the ADC pins it asks 0.045 ns less hold than sign-off does after the uncertainty; the chip's timing must apply its own derate (`doc/integration.rst`, ADC port data sheet).
