@@ -336,7 +336,7 @@ Figures of the release build (runs R10 and TR7, ``runs/release_1_0.rst``). The c
 Hold slack by clock domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst hold slack of the paths captured by each clock, from ``make hold-by-domain LEVEL=sacc_channel`` and ``make hold-by-domain LEVEL=sacc_top`` (commit 47a3cbc of the scripts) on the release build, with each level's sign-off SPEF at each corner. "Top, views" times the top as a level, with the channel's Liberty view of each mode for the partitions, as the sign-off command does; "flat" reads the channel's netlist and SPEF into each partition. No path fails in any row.
+Worst hold slack of the paths captured by each clock, from ``make hold-by-domain LEVEL=sacc_channel`` and ``make hold-by-domain LEVEL=sacc_top`` (the scripts of commit d38d878) on the release build, with each level's sign-off SPEF at each corner. "Top, views" times the top as a level, with the channel's Liberty view of each mode for the partitions, as the sign-off command does; "flat" reads the channel's netlist and SPEF into each partition. No path fails in any row.
 
 .. list-table::
    :header-rows: 1

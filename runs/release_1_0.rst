@@ -110,4 +110,4 @@ Not run, and why
 
 - The kit's extra DRC rules and its density rules on the top: the sign-off command leaves the extra rules out above 10,000 cells (``decks.extra_rules = false`` names it), and with them the deck had not ended after three hours on the first pass's layout. The block has no metal fill of its own.
 - The flow's own ``make lvs``, which fails as installed; LVS is the sign-off command's, on both levels.
-- The reports ``make cell-kinds``, ``make port-budgets``, ``make pin-summary``, ``make view-figures`` and the top's rows of ``make hold-by-domain`` with the channel's views are not steps of ``make signoff`` at 0c70ff7. They were run on the release build afterwards from the commits named with their figures, and read the build without changing it.
+- The reports ``make cell-kinds``, ``make port-budgets``, ``make pin-summary``, ``make view-figures`` and the top's rows of ``make hold-by-domain`` with the channel's views are not steps of ``make signoff`` at 0c70ff7. They were run on the release build afterwards, from a second checkout at commit d38d878 whose ``build/`` is the release build's, and read the build without changing it; ``make hold-by-domain LEVEL=sacc_top`` wrote its table again with the same flat rows and the rows of the top with the channel's views.
