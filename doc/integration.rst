@@ -506,9 +506,9 @@ The outside delay of each port group is the specification's; what the block leav
      - -
      - 6.241 / unconstrained
      - unconstrained / unconstrained
-   * - other inputs (5)
+   * - clocks inputs (5)
      - -
      - - / -
      - unconstrained / unconstrained
 
-The two tables were written by ``scripts/checks/csv_table.py`` (commit 73c6662) from the reports' CSV files of the release build. The "other" rows in ``shift`` are ``adcN_clk`` and ``cfg_clk``, which are no clocks there.
+The two tables were written by ``scripts/checks/csv_table.py`` (commit 73c6662) from the reports' CSV files of the release build. The "clocks" rows in ``shift`` are ``adcN_clk`` and ``cfg_clk``, which are no clocks there. ``make port-budgets`` fails if any other port has no timed path, leaving aside the unread inputs and constant outputs that the sign-off configuration allows (``tile_pos[1:0]``, ``spec_step[1:0]``).

@@ -231,6 +231,8 @@ test-pin-summary:
 # Worst slack at a level's ports by port group, both modes and corners, with
 # the level's sign-off SPEF; the top as a level, with the channel's views
 PORT_OUT = $(CHECKS_BUILD)/port_budgets
+# the unread inputs and constant outputs that the level's sign-off configuration allows
+allowed_ports = $(shell python3 -c 'import sys, tomllib; print(" ".join(name for entry in tomllib.load(open(sys.argv[1], "rb")).get("allow", []) if entry["what"] in ("unread_input", "constant_output") for name in entry["names"]))' $(CHECKS_PROJECT)/signoff/$(1).toml)
 .PHONY: port-budgets
 port-budgets: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb)
 port-budgets:
@@ -245,6 +247,7 @@ port-budgets:
 	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc TIMING_NETLISTS="$(TIMING_VIEWS)/$(LEVEL).v" \
 	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) \
 	        $(if $(filter sacc_top,$(LEVEL)),TIMING_PARTITION_VIEW=$(CHECKS_CHANNEL_VIEWS)$$([ $$mode = shift ] && echo /shift)/sacc_channel_$$corner.lib) \
+	        TIMING_UNTIMED_PORTS="$(call allowed_ports,$(LEVEL))" \
 	        TIMING_CSV=$(PORT_OUT)/$(LEVEL).csv $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl > $$log 2>&1 || status=1; \
 	        grep "^port_budgets:" $$log; \
 	    done; \
@@ -252,13 +255,13 @@ port-budgets:
 	column -s, -t $(PORT_OUT)/$(LEVEL).csv; \
 	exit $$status
 
-# A level whose ports fall in no group is rejected.
+# A data port without a timed path is rejected.
 .PHONY: test-port-budgets
 test-port-budgets:
 	@rm -f $(CHECKS_BUILD)/cases/port_budgets.csv
 	$(call expect_failure,port_budgets,$(FLAT_CASE) TIMING_SDC=$(CHECKS_CASES)/tight_period.sdc \
 	    TIMING_PARTITION_SPEF=$(CHECKS_CASES)/flat_channel.spef TIMING_CSV=$(CHECKS_BUILD)/cases/port_budgets.csv \
-	    $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl,flat_top has no port in any group)
+	    $(TIMING_STA) $(CHECKS_DIR)/port_budgets.tcl,FAIL func slow: 2 of the other inputs have no timed path)
 
 # Tables of the integration notes from the reports' CSV files
 .PHONY: test-csv-table

@@ -17,8 +17,16 @@ set groups {
     scan   {scan_in* scan_out*}
     test   {test_mode scan_en}
     resets {*_rst_n}
+    clocks {*clk*}
     other  {*}
 }
+# Groups whose ports may have no timed path: static test controls held by
+# case analysis, resets bounded by set_max_delay alone, and clock pins that
+# are no clock in this mode (the ADC and cfg_clk pins in shift).
+set untimed {test resets clocks}
+# Ports that the sign-off configuration allows to be unread inputs or
+# constant outputs have no path either.
+set allowed [expr {[info exists ::env(TIMING_UNTIMED_PORTS)] ? $::env(TIMING_UNTIMED_PORTS) : ""}]
 
 proc worst {side direction ports} {
     set found ""
@@ -33,6 +41,7 @@ proc worst {side direction ports} {
 }
 
 set rows {}
+set failures {}
 # clock ports are no data ports
 set seen {}
 foreach clock [all_clocks] {
@@ -58,6 +67,17 @@ foreach {group patterns} $groups {
             lappend figures [if {$slack eq ""} {list unconstrained} {format %.3f $slack}]
         }
         lappend rows [list $top $mode $corner $group $direction [llength $ports] {*}$figures]
+        if {$group ni $untimed} {
+            set bare {}
+            foreach port $ports {
+                if {[get_name $port] ni $allowed && [worst max $direction $port] eq ""} {
+                    lappend bare [get_name $port]
+                }
+            }
+            if {[llength $bare]} {
+                lappend failures "[llength $bare] of the $group ${direction}s have no timed path, such as [lindex $bare 0]"
+            }
+        }
     }
 }
 if {![llength $rows]} {
@@ -68,4 +88,10 @@ foreach row $rows {
     puts $stream [join $row ,]
 }
 close $stream
+foreach failure $failures {
+    puts "$check: FAIL $mode $corner: $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
 puts "$check: $top $mode $corner, [llength $rows] port groups"
