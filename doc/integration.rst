@@ -324,6 +324,10 @@ Figures of the release build (runs R10 and TR7, ``runs/release_1_0.rst``). The c
      - 0
      - +0.223 ns, +0.023 ns
      - +0.223 ns, +0.022 ns
+   * - hold cells, top and partition (``make hold-buffers``, routed netlists)
+     - at most 10% of the standard-cell area
+     - 3,108 cells, 50,752 um2, 9.18% of 552,799 um2 at the top; 247 cells, 4,033 um2, 1.91% of 211,167 um2 in a partition
+     -
    * - power at the typical corner (sign-off)
      -
      - 132.2 mW, each channel 19.7 mW of it
