@@ -95,7 +95,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The release views come from the release build (runs R10 and TR7, ``runs/release_1_0.rst``).
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The release views come from the release build of commit 0c70ff7 (runs R10 and TR7, ``runs/release_1_0.rst``), and their manifests name that commit.
 
 .. list-table::
    :header-rows: 1
