@@ -65,7 +65,7 @@ in 3,080 s. The channel's sign-off in the build itself had passed with ``--relea
 The same layout as the previews
 -------------------------------
 
-R10's DEF and its timing views of both modes are byte for byte those of R9 (``md5sum``), and TR7's placement (``3_place.def``) and global route database (``5_1_grt.odb``) are byte for byte those of TR6, which was built from commit 4ee812a in a second checkout with the same thread counts (``runs/clock_figures.rst``). Between 4ee812a and 0c70ff7 the flow changed only in how the channel's views read their SPEF, and the views came out the same.
+R10's DEF is byte for byte R9's (``md5sum``), and its timing views of both modes are byte for byte those that TR6 was built against, R9's layout timed with the sign-off extraction. TR7's placement (``3_place.def``), global route database (``5_1_grt.odb``) and final DEF are byte for byte those of TR6, which was built from commit 4ee812a in a second checkout with the same thread counts (``runs/clock_figures.rst``). Between 4ee812a and 0c70ff7 the flow changed only in how the channel's views read their SPEF, and the views came out the same.
 
 Figures
 -------
