@@ -1,5 +1,5 @@
 Clock figures at sign-off parasitics, and the top's shift sign-off with the channel's shift views (R9, TR5, TR6)
-==============================================================================================================
+================================================================================================================
 
 The specification states the clock targets at the slow corner, and the sign-off command times the slow corner with maximum RC and the fast corner with minimum RC (the sign-off extraction's capacitance times 1.12 and 0.88). This record measures insertion delay and skew of clk_core and of each adc_clk with those parasitics, in both modes at both corners, at each level and across the hierarchy, and gives the fix of the one target that was missed.
 
