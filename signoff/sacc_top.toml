@@ -1,12 +1,12 @@
 # Top level as the flow builds it, with the routed channel's views
-include = "signoff/sacc_top.limits.toml"
+# DRC rules by variant: "release" (the default) leaves out the kit's extra
+# rules, as a release run does over 10,000 cells, and "full" runs them
+# (signoff run ... -D decks=full --only drc).
+include = ["signoff/sacc_top.limits.toml", "signoff/sacc_top.decks_$decks.toml"]
 design = "designs/sacc_top.json"
 
-# The kit's extra rules are left out of DRC at this size, as a release run
-# leaves them out over 10,000 cells; with them the deck had not ended after
-# three hours on the first pass's layout.
-[decks]
-extra_rules = false
+[vars]
+decks = "release"
 
 [files]
 synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
