@@ -6,7 +6,9 @@
 # TOP_ROUTE_WORK runs the stages in another folder.
 
 TOP_ROUTE_WORK ?= $(top_WORK)
-TOP_ROUTE_CORES ?= 4
+# Detailed routing is most of the top's build (74 minutes of the release 1.0
+# build at 4 threads). A layout repeats exactly only at the same count.
+TOP_ROUTE_CORES ?= 8
 TOP_ROUTE_VIEWS = $(or $(CHANNEL_VIEWS),$(CHANNEL_ABSTRACT))
 TOP_ROUTE_RESULTS = $(TOP_ROUTE_WORK)/results/ihp-sg13g2/sacc_top/base
 TOP_ROUTE_LOGS = $(TOP_ROUTE_WORK)/logs/ihp-sg13g2/sacc_top/base
@@ -63,11 +65,20 @@ $(TOP_ROUTE_WORK)/grt.done: $(TOP_ROUTE_WORK)/grt.digest
 	cp $< $@
 
 $(TOP_ROUTE_WORK)/route.digest: $(TOP_ROUTE_WORK)/grt.done flow-always
-	$(call digest,$@,$<,)
+	$(call digest,$@,$< $(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/channel_extract.tcl,)
 
+# Detailed route and the flow's diode repair, then hold repair on extracted
+# wires in both modes in the same session (top_route_repair.tcl). The stage
+# stops on any violation that the router leaves.
 $(TOP_ROUTE_WORK)/route.done: $(TOP_ROUTE_WORK)/route.digest
 	rm -f $(TOP_ROUTE_RESULTS)/5_2_route.odb $(TOP_ROUTE_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_RESULTS)/5_route.*
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc
+	@violations=$$(awk '/DRT-0199/ {value = $$NF} END {print value}' $(TOP_ROUTE_LOGS)/5_2_route.log | tr -d .); \
+	echo "router violations $$violations"; \
+	grep -h "FLW-099" $(TOP_ROUTE_LOGS)/5_2_route.log; \
+	if [ -z "$$violations" ]; then echo "no violation count in 5_2_route.log"; exit 1; fi; \
+	if [ "$$violations" != 0 ]; then echo "detailed route left $$violations violations"; exit 1; fi
 	cp $< $@
 
 .PHONY: cts-top grt-top route-top

@@ -96,7 +96,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_wire_rc.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 # Every repair and the stage checks see the slow corner's wires scaled up
 # (top_wire_rc.tcl). Extraction read about 1.33 times global route's wire
@@ -144,7 +144,13 @@ export CLOCK_BALANCE_TOLERANCE = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export SETUP_SLACK_MARGIN = 0.1
-# Hold at the fast corner read 0.061 ns at global route and -0.041 ns at
-# sign-off in run TR2, behind the corner turn's gated clocks, whose leaf
-# wires the estimate takes at Metal5's figures. The margin covers that 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold is repaired after the tree (both modes) and at global route (func)
+# with a small margin, and once routed on extracted wires in both modes
+# (top_route_repair.tcl). In run TR2 hold read 0.061 ns at global route and
+# -0.041 ns at sign-off, behind the corner turn's gated clocks, whose leaf
+# wires the estimate takes at Metal5's figures, and up to release 1.0 a
+# margin of 0.15 ns covered that. At 0.15 ns the tree's repair of run TR8
+# put in 1,573 hold cells, at 0.05 ns 123.
+export HOLD_SLACK_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.04
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
