@@ -48,15 +48,18 @@ $(TOP_ROUTE_WORK)/cts.done: $(TOP_ROUTE_WORK)/cts.digest
 	cp $< $@
 
 # Global route stops on any overflow, or on setup slack that detailed
-# routing can't be expected to recover. The layer adjustments are set again
-# before routing, since the floorplan stored the ones it had.
+# routing and its repair on extracted wires can't be expected to recover.
+# Here the slow corner's wires are scaled by 1.6: release 1.0's worst path
+# read -0.174 ns at this stage and +0.533 ns at sign-off, so the floor is
+# -0.5 ns. The layer adjustments are set again before routing, since the
+# floorplan stored the ones it had.
 $(TOP_ROUTE_WORK)/grt.digest: $(TOP_ROUTE_WORK)/cts.done flow-always
 	$(call digest,$@,$< $(FLOW_DIR)/scripts/top_fastroute.tcl,)
 
 $(TOP_ROUTE_WORK)/grt.done: $(TOP_ROUTE_WORK)/grt.digest
 	$(TOP_ROUTE_ORFS) clean_route
 	$(TOP_ROUTE_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/top_fastroute.tcl
-	@$(call top_checks,5_1_grt.odb,global_routing,CHECK_SETUP_FLOOR=-0.3); \
+	@$(call top_checks,5_1_grt.odb,global_routing,CHECK_SETUP_FLOOR=-0.5); \
 	grep -h "GRT-0096\|Total *[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -n 4; \
 	if ! grep -q "Total.*[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log; then echo "no overflow table in 5_1_grt.log"; status=1; fi; \
 	overflow=$$(awk '/^Total/ {value = $$NF} END {print value + 0}' $(TOP_ROUTE_LOGS)/5_1_grt.log); \
