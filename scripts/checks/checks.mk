@@ -32,10 +32,14 @@ scan-shift:
 	    $(if $(filter sacc_top,$(LEVEL)),--block-odb $(CHANNEL_ODB) \
 	        --block-chains $(call level_reports,sacc_channel)/scan_chains.rpt)
 
+# Release 1.1's own targets, below the specification's 10%: the top's
+# share cut from release 1.0's 9.18%, the channel's kept at its 1.91%.
+HOLD_TARGET_sacc_top = 6.0
+HOLD_TARGET_sacc_channel = 1.91
 hold-buffers: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
 hold-buffers:
 	@test -n "$(ODB)" || { echo "hold-buffers: $(LEVEL) has no placed database"; exit 1; }
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB) --target $(HOLD_TARGET_$(LEVEL))
 
 # Clock figures with the parasitics of the level's sign-off run at each
 # corner. The top is measured twice: as a level, with the channel's views of
@@ -150,6 +154,69 @@ hold-by-domain:
 	column -s, -t $(HOLD_OUT)/$(LEVEL).csv; \
 	echo "hold_by_domain: table in $(HOLD_OUT)/$(LEVEL).csv"; \
 	exit $$status
+
+# Hold cells of a level by the stage that added them and by the endpoint
+# that binds each one. HOLD_STAGES lists label=database:mode in flow order,
+# where mode is the one that the stage repairs (func, shift, both or none), with
+# the final database last; a cell belongs to the first database that holds
+# its name. The final database is timed as hold-by-domain times the level,
+# the top with the channel's views of each mode.
+HOLD_BREAKDOWN_OUT = $(CHECKS_BUILD)/hold_breakdown/$(LEVEL)
+HOLD_STAGES_sacc_channel = place=3_place.odb:func cts=4_1_cts.odb:func shift=4_cts.odb:shift grt=5_1_grt.odb:func route=6_final.odb:func
+HOLD_STAGES_sacc_top = place=3_place.odb:func cts=4_1_cts.odb:func shift=4_cts.odb:shift grt=5_1_grt.odb:func route=6_final.odb:both
+HOLD_STAGES ?= $(HOLD_STAGES_$(LEVEL))
+HOLD_RESULTS ?= $(call level_results,$(LEVEL))
+hold_stage_file = $(firstword $(subst :, ,$(lastword $(subst =, ,$(1)))))
+HOLD_FINAL = $(foreach file,$(call hold_stage_file,$(lastword $(HOLD_STAGES))),$(if $(filter /%,$(file)),$(file),$(HOLD_RESULTS)/$(file)))
+HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode):$(corner):$(HOLD_BREAKDOWN_OUT)/endpoints_$(mode)_$(corner).csv))
+
+.PHONY: hold-breakdown test-hold-breakdown
+hold-breakdown: TIMING_VIEWS = $(HOLD_BREAKDOWN_OUT)
+hold-breakdown:
+	@mkdir -p $(HOLD_BREAKDOWN_OUT) && rm -f $(HOLD_BREAKDOWN_OUT)/*.csv
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_breakdown.py cells --results $(HOLD_RESULTS) --stages "$(HOLD_STAGES)" --out $(HOLD_BREAKDOWN_OUT)
+	$(call timing_views,$(LEVEL),$(HOLD_FINAL))
+	@status=0; \
+	for corner in slow fast; do \
+	    jobs=""; \
+	    for mode in func shift; do \
+	        TIMING_TOP=$(LEVEL) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	        TIMING_SDC=$(CHECKS_PROJECT)/constraints/$(LEVEL).$$mode.sdc TIMING_NETLISTS="$(HOLD_BREAKDOWN_OUT)/$(LEVEL).v" \
+	        TIMING_SPEF=$(call shell_signoff_spef,$(LEVEL)) \
+	        $(if $(filter sacc_top,$(LEVEL)),TIMING_PARTITION_VIEW=$(CHECKS_CHANNEL_VIEWS)$$([ $$mode = shift ] && echo /shift)/sacc_channel_$$corner.lib) \
+	        HOLD_CELLS=$(HOLD_BREAKDOWN_OUT)/hold_cells.csv HOLD_ENDPOINTS=$(HOLD_BREAKDOWN_OUT)/endpoints_$${mode}_$$corner.csv \
+	        $(TIMING_STA) $(CHECKS_DIR)/hold_breakdown.tcl > $(HOLD_BREAKDOWN_OUT)/$${mode}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!"; \
+	    done; \
+	    for job in $$jobs; do wait $$job || status=1; done; \
+	done; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        grep -v "^Warning 1010" $(HOLD_BREAKDOWN_OUT)/$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	[ $$status -eq 0 ] || { echo "hold_breakdown: a timing run failed"; exit 1; }; \
+	python3 $(CHECKS_DIR)/hold_breakdown.py report $(LEVEL) --stages "$(HOLD_STAGES)" --endpoints $(HOLD_VIEWS) --out $(HOLD_BREAKDOWN_OUT)
+
+# A hold cell whose only load drives nothing fails the breakdown, and so
+# does a listed stage database that is missing.
+HOLD_CASE = $(CHECKS_CASES)/hold_idle
+HOLD_CASE_OUT = $(CHECKS_BUILD)/cases/hold_breakdown
+HOLD_CASE_CELLS = $(CHECKS_PYTHON) $(CHECKS_DIR)/hold_breakdown.py cells --top hold_idle --out $(HOLD_CASE_OUT) \
+    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef
+
+test-hold-breakdown:
+	@rm -rf $(HOLD_CASE_OUT) && mkdir -p $(HOLD_CASE_OUT)
+	@$(HOLD_CASE_CELLS) --stages "route=$(HOLD_CASE).v:func" > $(HOLD_CASE_OUT)/cells.log 2>&1 || \
+	    { cat $(HOLD_CASE_OUT)/cells.log; echo "hold_breakdown could not list the case's hold cells"; exit 1; }
+	@TIMING_TOP=hold_idle TIMING_MODE=func TIMING_CORNER=fast TIMING_NETLISTS=$(HOLD_CASE).v TIMING_SPEF=$(HOLD_CASE).spef \
+	    TIMING_SDC=$(HOLD_CASE).sdc HOLD_CELLS=$(HOLD_CASE_OUT)/hold_cells.csv HOLD_ENDPOINTS=$(HOLD_CASE_OUT)/endpoints_func_fast.csv \
+	    $(TIMING_STA) $(CHECKS_DIR)/hold_breakdown.tcl > $(HOLD_CASE_OUT)/func_fast.log 2>&1 || \
+	    { cat $(HOLD_CASE_OUT)/func_fast.log; echo "hold_breakdown could not time the case"; exit 1; }
+	$(call expect_failure,hold_breakdown,python3 $(CHECKS_DIR)/hold_breakdown.py report hold_idle --stages "route=hold_idle.v:func" \
+	    --endpoints func:fast:$(HOLD_CASE_OUT)/endpoints_func_fast.csv --out $(HOLD_CASE_OUT),hold3 protects no endpoint with a hold check)
+	@grep -q "FAIL 1 of 3 hold cells" $(CHECKS_BUILD)/cases/hold_breakdown.log || { echo "hold_breakdown did not break down hold1 and hold2"; exit 1; }
+	$(call expect_failure,hold_breakdown_stage,$(HOLD_CASE_CELLS) --stages "place=$(HOLD_CASE)_place.odb:func route=$(HOLD_CASE).v:func",missing file $(HOLD_CASE)_place.odb (stage place))
 
 checks:
 	@status=0; \
@@ -319,4 +386,4 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table test-hold-breakdown

@@ -1,0 +1,10 @@
+# hold_idle at the core clock
+create_clock -name clk_core -period 8.695 [get_ports clk_core]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+set_input_delay -clock clk_core -max 2.0 [get_ports data_in]
+set_input_delay -clock clk_core -min 0.5 [get_ports data_in]
+set_output_delay -clock clk_core -max 2.0 [get_ports data_out]
+set_output_delay -clock clk_core -min 0.0 [get_ports data_out]
+set_false_path -from [get_ports rst_n]
