@@ -13,6 +13,16 @@ synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
 odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"
 gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.gds"
 
+# Release 1.1's own goals: less cell area and power than release 1.0
+# (run TR7: 552,799 um2 and 132.2 mW at the typical corner).
+[[goal]]
+figure = "cell_area_um2"
+max = 552798
+
+[[goal]]
+figure = "power_mw"
+max = 132.2
+
 # Corners: the kit's three, and the slow and fast ones again for shift,
 # under the names that give the same library with the same RC (slow with
 # maximum RC, fast with minimum). The second names let the channel's macro

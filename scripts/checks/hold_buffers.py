@@ -51,6 +51,7 @@ def main():
     source.add_argument("--verilog")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--top")
+    parser.add_argument("--target", type=float, help="the project's own target in percent, below the limit")
     args = parser.parse_args()
     # Tech and design own the block, so both must live while it is read.
     tech, design = load(args)
@@ -92,6 +93,8 @@ def main():
           f"{share:.2f}% of {cell_area:.0f} um2 of standard cells (limit {LIMIT_PCT:g}%)")
     if share > LIMIT_PCT:
         stop(f"FAIL {share:.2f}% is over {LIMIT_PCT:g}%")
+    if args.target is not None and round(share, 2) > args.target:
+        print(f"MISS hold buffers {share:.2f}% of {block.getName()}'s cell area, over the target of {args.target:g}%")
     print("hold_buffers: PASS")
 
 
