@@ -70,13 +70,12 @@ $(TOP_ROUTE_WORK)/grt.done: $(TOP_ROUTE_WORK)/grt.digest
 $(TOP_ROUTE_WORK)/route.digest: $(TOP_ROUTE_WORK)/grt.done flow-always
 	$(call digest,$@,$< $(FLOW_DIR)/scripts/top_route_repair.tcl $(FLOW_DIR)/scripts/channel_extract.tcl,)
 
-# Detailed route and the flow's diode repair, then hold repair on extracted
-# wires in both modes in the same session (top_route_repair.tcl). The stage
+# Detailed route and the flow's diode repair, then func hold repair on
+# extracted wires in the same session (top_route_repair.tcl). The stage
 # stops on any violation that the router leaves.
 $(TOP_ROUTE_WORK)/route.done: $(TOP_ROUTE_WORK)/route.digest
 	rm -f $(TOP_ROUTE_RESULTS)/5_2_route.odb $(TOP_ROUTE_RESULTS)/5_3_fillcell.odb $(TOP_ROUTE_RESULTS)/5_route.*
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    SHIFT_SDC=$(PROJECT_DIR)/constraints/sacc_top.shift.sdc
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@violations=$$(awk '/DRT-0199/ {value = $$NF} END {print value}' $(TOP_ROUTE_LOGS)/5_2_route.log | tr -d .); \
 	echo "router violations $$violations"; \
 	grep -h "FLW-099" $(TOP_ROUTE_LOGS)/5_2_route.log; \

@@ -1,21 +1,17 @@
 # Hold repair on extracted wires, in the routing session
 # Before routing, hold is repaired on estimated wires with a small margin
 # (HOLD_SLACK_MARGIN). Here the routed nets are extracted at sign-off's
-# scaling and hold is repaired again where it is still short, with
-# ROUTE_HOLD_MARGIN, first in func and then in shift. Setup, slew and
-# capacitance are repaired only if the extraction shows a miss in func. The
-# router then routes only the nets of the cells that changed. This runs in
-# the routing session, as the channel's repair does, and takes the channel's
-# extraction script.
+# scaling and func hold is repaired again where it is still short, with
+# ROUTE_HOLD_MARGIN. Setup, slew and capacitance are repaired only if the
+# extraction shows a miss. The router then routes only the nets of the cells
+# that changed. This runs in the routing session, as the channel's repair
+# does, and takes the channel's extraction script.
 #
-# OpenSTA cannot drop constraints once read, so shift comes last and its
-# constraints are read over func's. What stays of func is inert in shift:
-# the case analysis on test_mode, scan_en and the ADC clocks is set again,
-# the port delays on clk_core are replaced, and func's exceptions start at
-# the reset pins, which shift holds constant, or at cfg_clk, which its mux
-# no longer passes. The session holds the channel's func views, so in shift
-# the partitions' ADC-domain pins and the scan inputs of their chains 0 to 2
-# have no clock here and keep the repair after the tree.
+# Shift is not repaired here: its SDC cannot be read over func's, since
+# OpenSTA can neither replace nor unset an input delay with a reference pin,
+# and a new session on the routed database could not route the changed nets
+# again (a trial on release 1.0 stayed at over 700 router violations). Shift
+# hold keeps the repair after the tree, and the sign-off run judges it.
 
 set ::extract_script [file join [file dirname [file normalize [info script]]] channel_extract.tcl]
 
@@ -43,17 +39,14 @@ proc report_slack {label} {
     utl::info FLW 994 "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-proc missed {mode} {
-    if {$mode eq "shift"} {
-        return [expr {[sta::worst_slack -min] < 0}]
-    }
+proc missed {} {
     return [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0
         || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
 }
 
 # One round: repair, legalize the changed cells alone, and route again only
 # the nets on them
-proc repair_round {mode} {
+proc repair_round {} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -61,15 +54,13 @@ proc repair_round {mode} {
     }
 
     global_route -start_incremental
-    if {$mode eq "func"} {
-        if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
-            repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-        }
-        # Buffer removal merges nets, which the incremental global route
-        # cannot follow (GRT-0013 in the channel's run R6).
-        if {[sta::worst_slack -max] < 0} {
-            repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
-        }
+    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    }
+    # Buffer removal merges nets, which the incremental global route cannot
+    # follow (GRT-0013 in the channel's run R6).
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -skip_buffer_removal -verbose
     }
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
@@ -118,19 +109,17 @@ set ::clock_tree_built 1
 read_extraction routed
 
 # The first round sees estimates on the nets that it changes, so rounds go
-# on with fresh extraction while anything is missed, three at most a mode.
-foreach mode {func shift} {
-    read_sdc [dict get [list func $::env(PROJECT_SDC) shift $::env(SHIFT_SDC)] $mode]
-    report_slack "$mode extracted"
-    for {set round 1} {$round <= 3} {incr round} {
-        if {![missed $mode]} break
-        repair_round $mode
-        read_extraction ${mode}_round$round
-        report_slack "$mode round $round"
-    }
-    if {[missed $mode]} {
-        utl::warn FLW 993 "$mode timing is still missed on extracted wires after three rounds"
-    }
+# on with fresh extraction while anything is missed, three at most.
+read_sdc $::env(PROJECT_SDC)
+report_slack "func extracted"
+for {set round 1} {$round <= 3} {incr round} {
+    if {![missed]} break
+    repair_round
+    read_extraction func_round$round
+    report_slack "func round $round"
+}
+if {[missed]} {
+    utl::warn FLW 993 "func timing is still missed on extracted wires after three rounds"
 }
 
 # Diodes for the rerouted nets

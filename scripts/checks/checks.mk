@@ -157,13 +157,13 @@ hold-by-domain:
 
 # Hold cells of a level by the stage that added them and by the endpoint
 # that binds each one. HOLD_STAGES lists label=database:mode in flow order,
-# where mode is the one that the stage repairs (func, shift, both or none), with
+# where mode is the one that the stage repairs (func, shift or none), with
 # the final database last; a cell belongs to the first database that holds
 # its name. The final database is timed as hold-by-domain times the level,
 # the top with the channel's views of each mode.
 HOLD_BREAKDOWN_OUT = $(CHECKS_BUILD)/hold_breakdown/$(LEVEL)
 HOLD_STAGES_sacc_channel = place=3_place.odb:func cts=4_1_cts.odb:func shift=4_cts.odb:shift grt=5_1_grt.odb:func route=6_final.odb:func
-HOLD_STAGES_sacc_top = place=3_place.odb:func cts=4_1_cts.odb:func shift=4_cts.odb:shift grt=5_1_grt.odb:func route=6_final.odb:both
+HOLD_STAGES_sacc_top = place=3_place.odb:func cts=4_1_cts.odb:func shift=4_cts.odb:shift grt=5_1_grt.odb:func route=6_final.odb:func
 HOLD_STAGES ?= $(HOLD_STAGES_$(LEVEL))
 HOLD_RESULTS ?= $(call level_results,$(LEVEL))
 hold_stage_file = $(firstword $(subst :, ,$(lastword $(subst =, ,$(1)))))

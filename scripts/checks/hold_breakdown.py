@@ -12,7 +12,7 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
-REPAIRS = ("func", "shift", "both", "none")
+REPAIRS = ("func", "shift", "none")
 SRAM = {"sacc_top": "RM_IHPSG13_1P_512x32_c2_bm_bist", "sacc_channel": "RM_IHPSG13_2P_512x32_c2_bm_bist"}
 PARTITION = "sacc_channel"
 GATE_GROUPS = [
