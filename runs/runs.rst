@@ -446,5 +446,65 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 552,799 (28.6% of the top's core)
      - Release 1.0
+   * - P7
+     - sacc_top
+     - aaa6ae4 with a trial script, not committed: planned trees for ``scan_en`` and the core reset, from TR7's global placement
+     - placement and repair
+     - 24,412
+     - -0.029 (own sta script)
+     - -0.095
+     - not judged
+     - not kept
+     - not routed
+     - 484,202
+     - Top hold cells recovered
+   * - TR8
+     - sacc_top
+     - bf640f9 with a hold margin of 0.15 ns: placement repair without hold, from TR7's global placement
+     - global route
+     - 26,800
+     - -0.209
+     - -0.209
+     - +0.054 fast
+     - 0
+     - not routed
+     - 527,649
+     - Top hold cells recovered
+   * - TR9
+     - sacc_top
+     - bf640f9: hold margin 0.05 ns, from TR8's placement
+     - global route (stopped by the floor of -0.3 ns then in force)
+     - 25,514
+     - -0.330
+     - -0.330
+     - +0.049 fast
+     - 0
+     - not routed
+     - 506,960
+     - Top hold cells recovered
+   * - TR10
+     - sacc_top
+     - d7caa62, release 1.1's flow, from TR8's placement, R10's views
+     - detailed route with the route-stage repair, GDS, sign-off PASS (``--record``)
+     - 25,605
+     - +0.533 (sign-off)
+     - 0
+     - +0.029 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 507,858 (26.3% of the top's core)
+     - Top hold cells recovered
+   * - TR11
+     - sacc_top
+     - fef4772 with a trial tree script, not committed: corner-turn SRAM clocks 0.15 ns before the registers, from TR8's placement
+     - global route
+     - 25,478
+     - -0.125
+     - -0.142
+     - +0.045 fast
+     - 0
+     - not routed
+     - 505,956
+     - Top hold cells recovered
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

@@ -1,0 +1,42 @@
+The kit's full DRC deck on both levels (R10, TR7, TR10)
+=======================================================
+
+The sign-off command runs the kit's main DRC rules at every level, but a ``--release`` run over 10,000 cells leaves out the kit's extra rules, and so did every sign-off run of the top and the channel's release runs. On the first pass's top the deck with those rules had not ended after three hours. This record is of the runs with the extra rules on.
+
+How it was run
+--------------
+
+The top's configuration takes its deck settings from a variant file, ``signoff/sacc_top.decks_release.toml`` by default (the extra rules off, as at a release) and ``signoff/sacc_top.decks_full.toml`` with ``-D decks=full`` (the extra rules on, every time-out doubled by ``patience = 2``). Both levels were run with ``--only drc`` and an ``--out`` of their own, four at a time (``-j 4``), the top as
+
+.. code-block:: text
+
+   signoff run signoff/sacc_top.toml -D decks=full --only drc -j 4 --out DRC_OUT
+
+and the channel with its own configuration, whose deck has the extra rules unless the run is a release. The command splits the extra rules into six decks and runs the main deck in tiles on a die over 1 mm2. The partitions are black boxes at the top and are checked in the channel's own run.
+
+Release 1.0
+-----------
+
+On release 1.0's GDS (R10 and TR7, from the release build's folder), in a checkout of commit aaa6ae4:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3243 s
+           pass deck: ran 862 KLayout rules; markers in .../drc
+           note: black boxes, not checked inside: sacc_channel (passed in build/signoff/sacc_channel/report.json)
+           note: density was not checked
+
+   PASS  drc          3 of 3 items passed, 738 s        (sacc_channel)
+           pass deck: ran 862 KLayout rules; markers in .../drc
+
+No marker at either level. The top took 54 minutes, of which the longest of the extra decks ran 43 minutes on one core; the channel took 12 minutes.
+
+Release 1.1
+-----------
+
+The channel of release 1.1 is the channel of release 1.0, built again from the same files, so its result above stands for it.
+
+What was not run
+----------------
+
+The kit's density rules were not run at either level. The block has no metal fill of its own, so its density is set by the chip's fill, and the deck would fail on an unfilled block.
