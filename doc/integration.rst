@@ -8,7 +8,7 @@ Placement
 
 The block is placed in R0 so that its north edge faces the four ADC interfaces, its west edge the housekeeping processor and the synthesizer controller, and its south edge the DMA engines and the fitting engine. ``clk_core`` enters within 30 um of the southwest corner, so the chip clock pad should be near that corner. The LEF delivered with the block gives the outline and every pin position.
 
-The outline was fixed at the RTL freeze. Figures of the release (runs R10 and TR7), the pins and straps as ``make pin-summary`` reads them from the hand-off LEF:
+The outline was fixed at the RTL freeze. The figures below are those of release 1.1, with the channel of run R10 and the top of run TR10, and the pins and straps are as ``make pin-summary`` reads them from TR10's hand-off LEF:
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The release views come from the release build of commit 0c70ff7 (runs R10 and TR7, ``runs/release_1_0.rst``), and their manifests name that commit.
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.1 come from the top of run TR10, built from commit d7caa62, and from the channel of run R10, whose database and views are the same byte for byte as release 1.0's. Both manifests name the commit as ``d7caa62-dirty``. The working tree held an uncommitted change to the run table when the views were built, and no file that the views are built from differed from the commit.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,7 @@ Each channel's ADC port is ``adcN_clk``, ``adcN_data[27:0]`` and ``adcN_ovr[1:0]
    * - corners
      - slow (1.08 V, 125 C) and fast (1.32 V, -40 C), 5% derate, setup uncertainty 0.26 ns, hold uncertainty 50 ps
 
-The figures below are taken from the sign-off timing of the top in the release build (run TR7, with the channel's views of run R10 timed with its sign-off extraction), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The slack includes the 0.26 ns setup and 0.05 ns hold uncertainty. The clock figures come from ``make clock-tree`` flat through the partitions' netlists with the sign-off parasitics, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
+The figures below are taken from the sign-off timing of the top of run TR10 (with the channel's views of run R10 timed with its sign-off extraction), with setup and hold at the pins derived from the slack against the window (setup needed = 4.5 ns - setup slack, hold needed = 1.0 ns - hold slack). The slack includes the 0.26 ns setup and 0.05 ns hold uncertainty. The clock figures come from ``make clock-tree`` flat through the partitions' netlists with the sign-off parasitics, so they cover every ADC-domain register and not the capture flops alone. The planned column is an estimate from the design plan, with 0.7 ns of clock insertion to the capture flops and 0.1 ns of data path.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ The figures below are taken from the sign-off timing of the top in the release b
      - 0.31 ns
    * - setup slack against the window
      - 4.45 ns
-     - 3.888 ns
+     - 3.887 ns
      - 4.157 ns
    * - hold slack against the window
      - 0.53 ns
@@ -258,7 +258,7 @@ The figures below are taken from the sign-off timing of the top in the release b
      - 0.689 ns
    * - clock insertion to the ADC-domain registers, min and max
      - 0.7 ns
-     - 1.498 to 1.656 ns
+     - 1.498 to 1.657 ns
      - 0.593 to 0.673 ns
    * - spread of those arrivals
      -
@@ -277,12 +277,12 @@ The figures below are taken from the sign-off timing of the top in the release b
      - 3.5 fF (one sg13g2_buf_4 input, wire not counted)
      - 4.0 fF (the same)
 
-The top's hand-off Liberty asks 0.353 ns of setup and 0.427 ns of hold at the slow corner, and 0.082 and 0.245 ns at the fast one at the ADC pins (``make view-figures``): the same window less the uncertainty, which a view leaves to the chip's timing (0.61 - 0.26 = 0.35 ns of setup; 0.52 - 0.05 = 0.47 ns of hold, of which the view's 0.427 ns is 0.045 ns short, since it carries no derate). The view's ``adcN_clk`` insertion, 0.161 to 0.188 ns at the slow corner, reaches only the partition's pin; its ``clk_core`` insertion, 3.047 to 3.732 ns, covers the top's own registers.
+At the ADC pins the top's hand-off Liberty of run TR10 asks 0.353 ns of setup and 0.427 ns of hold at the slow corner, and 0.082 and 0.245 ns at the fast one (``make view-figures``). That is the same window less the uncertainty, which a view leaves to the chip's timing. Setup gives 0.61 - 0.26 = 0.35 ns, and hold 0.52 - 0.05 = 0.47 ns, which the view's 0.427 ns misses by 0.045 ns because a view carries no derate. The view's ``adcN_clk`` insertion (0.161 to 0.188 ns at the slow corner) reaches only the partition's pin, while its ``clk_core`` insertion (3.045 to 3.723 ns) covers the top's own registers.
 
 Boundary figures
 ----------------
 
-Figures of the release build (runs R10 and TR7, ``runs/release_1_0.rst``). The clock figures come from ``make clock-tree LEVEL=sacc_top`` flat through the partitions' netlists, with each level's sign-off extraction at each corner (slow with maximum RC, fast with minimum RC), and count late arrivals with the SDC's 5% derate. ``clk_core`` enters at the west edge, 20.2 um above the southwest corner, on Metal3.
+Figures of release 1.1, the channel of run R10 and the top of run TR10. The clock figures come from ``make clock-tree LEVEL=sacc_top`` flat through the partitions' netlists, with each level's sign-off extraction at each corner (slow with maximum RC, fast with minimum RC), and count late arrivals with the SDC's 5% derate. ``clk_core`` enters at the west edge, 20.2 um above the southwest corner, on Metal3.
 
 .. list-table::
    :header-rows: 1
@@ -294,53 +294,53 @@ Figures of the release build (runs R10 and TR7, ``runs/release_1_0.rst``). The c
      - ``shift``
    * - clk_core insertion to a partition's ``clk_core`` pin
      -
-     - 1.453 to 1.474 ns slow
+     - 1.456 to 1.482 ns slow
      - the same
    * - clk_core insertion to any sink, min and max
      - max 5.1 ns
-     - 3.256 to 3.839 ns slow, 1.432 to 1.665 ns fast
+     - 3.254 to 3.829 ns slow, 1.433 to 1.663 ns fast
      - the same, with the ADC-domain and cfg_clk registers among the sinks
    * - clk_core mean arrival at the port registers (sign-off ``clock_arrival``)
      -
-     - 3.326 ns slow, 1.454 ns fast
-     - 3.323 ns slow, 1.453 ns fast
+     - 3.320 ns slow, 1.449 ns fast
+     - 3.317 ns slow, 1.448 ns fast
    * - clk_core skew, block-wide
      - 0.8 ns
-     - 0.582 ns slow, 0.232 ns fast
+     - 0.575 ns slow, 0.230 ns fast
      - the same
    * - clk_core skew, within a partition
      - 0.5 ns
      - 0.234 ns slow, 0.098 ns fast
-     - 0.289 ns slow, 0.098 ns fast
+     - 0.290 ns slow, 0.098 ns fast
    * - adcN_clk insertion, min and max; skew
      - max 2.7 ns; 0.5 ns
-     - 1.498 to 1.656 ns and 0.155 ns slow, 0.593 to 0.673 ns and 0.079 ns fast
+     - 1.498 to 1.657 ns and 0.155 ns slow, 0.593 to 0.673 ns and 0.079 ns fast
      - no clock (held low)
    * - cfg_clk insertion; skew
      -
-     - 0.723 to 0.731 ns and 0.009 ns slow
+     - 0.724 to 0.734 ns and 0.010 ns slow
      - on clk_core
    * - hold slack, slow and fast corner (sign-off)
      - 0
-     - +0.223 ns, +0.023 ns
-     - +0.223 ns, +0.022 ns
+     - +0.159 ns, +0.029 ns
+     - +0.159 ns, +0.029 ns
    * - hold cells, top and partition (``make hold-buffers``, routed netlists)
      - at most 10% of the standard-cell area
-     - 3,108 cells, 50,752 um2, 9.18% of 552,799 um2 at the top; 247 cells, 4,033 um2, 1.91% of 211,167 um2 in a partition
+     - 345 cells, 5,641 um2, 1.11% of 507,858 um2 at the top; 247 cells, 4,033 um2, 1.91% of 211,167 um2 in a partition
      -
    * - power at the typical corner (sign-off)
      -
-     - 132.2 mW, each channel 19.7 mW of it
+     - 131.5 mW, each channel 19.7 mW of it
      -
    * - static IR drop, top and partition (sign-off)
      - 1.5% each
-     - 0.068% and 0.044%
+     - 0.073% and 0.044%
      -
 
 Hold slack by clock domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst hold slack of the paths captured by each clock, from ``make hold-by-domain LEVEL=sacc_channel`` and ``make hold-by-domain LEVEL=sacc_top`` (the scripts of commit d38d878) on the release build, with each level's sign-off SPEF at each corner. "Top, views" times the top as a level, with the channel's Liberty view of each mode for the partitions, as the sign-off command does; "flat" reads the channel's netlist and SPEF into each partition. No path fails in any row.
+Worst hold slack of the paths captured by each clock, with each level's sign-off SPEF at each corner. The channel rows come from ``make hold-by-domain LEVEL=sacc_channel`` on the channel of run R10 (the scripts of commit d38d878), and the top rows from ``make hold-by-domain LEVEL=sacc_top`` on run TR10 (the same scripts at commit d7caa62). "Top, views" times the top as a level, with the channel's Liberty view of each mode for the partitions, as the sign-off command does; "flat" reads the channel's netlist and SPEF into each partition. No path fails in any row.
 
 .. list-table::
    :header-rows: 1
@@ -367,39 +367,39 @@ Worst hold slack of the paths captured by each clock, from ``make hold-by-domain
    * - top, views
      - adc_clk0
      - 0.478
-     - 0.192
+     - 0.195
      - no clock
      - no clock
    * - top, views
      - adc_clk1
      - 0.479
-     - 0.230
+     - 0.214
      - no clock
      - no clock
    * - top, views
      - adc_clk2
      - 0.479
-     - 0.518
+     - 0.191
      - no clock
      - no clock
    * - top, views
      - adc_clk3
      - 0.478
-     - 0.263
+     - 0.243
      - no clock
      - no clock
    * - top, views
      - cfg_clk
-     - 0.462
-     - 0.160
+     - 0.424
+     - 0.142
      - no clock
      - no clock
    * - top, views
      - clk_core
-     - 0.223
-     - 0.023
-     - 0.223
-     - 0.022
+     - 0.159
+     - 0.029
+     - 0.159
+     - 0.029
    * - top, flat
      - adc_clk0
      - 0.343
@@ -414,33 +414,33 @@ Worst hold slack of the paths captured by each clock, from ``make hold-by-domain
      - no clock
    * - top, flat
      - adc_clk2
-     - 0.341
+     - 0.342
      - 0.107
      - no clock
      - no clock
    * - top, flat
      - adc_clk3
-     - 0.343
+     - 0.342
      - 0.107
      - no clock
      - no clock
    * - top, flat
      - cfg_clk
-     - 0.462
-     - 0.160
+     - 0.424
+     - 0.142
      - no clock
      - no clock
    * - top, flat
      - clk_core
-     - 0.241
-     - 0.032
-     - 0.251
-     - 0.028
+     - 0.159
+     - 0.029
+     - 0.159
+     - 0.029
 
 Port budgets
 ~~~~~~~~~~~~
 
-The outside delay of each port group is the specification's; what the block leaves of the cycle is the worst slack of the paths from or to those ports, from ``make port-budgets LEVEL=sacc_top`` on the release build (the top with the channel's views and its sign-off SPEF). In ``shift`` every port has 20 ns outside of the 50 ns test cycle. ``test_mode`` and ``scan_en`` are held by case analysis and so have no timed path, and the reset pins are bounded by ``set_max_delay`` alone.
+The outside delay of each port group is the specification's; what the block leaves of the cycle is the worst slack of the paths from or to those ports, from ``make port-budgets LEVEL=sacc_top`` on run TR10 (the top with the channel's views and its sign-off SPEF). In ``shift`` every port has 20 ns outside of the 50 ns test cycle. ``test_mode`` and ``scan_en`` are held by case analysis and so have no timed path, and the reset pins are bounded by ``set_max_delay`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -453,66 +453,66 @@ The outside delay of each port group is the specification's; what the block leav
    * - adc inputs (120)
      - 1 to 8 ns against the clock at the pin
      - 3.887 / 0.689
-     - 27.769 / 0.179
+     - 27.777 / 0.169
    * - row inputs (1)
      - 0 to 4.3 ns
-     - 0.776 / 0.290
-     - 26.381 / 0.289
+     - 0.657 / 0.092
+     - 26.265 / 0.090
    * - row outputs (84)
      - 0 to 4.3 ns
-     - 2.861 / 0.149
-     - 28.466 / 0.150
+     - 3.424 / 0.134
+     - 29.026 / 0.136
    * - tile inputs (84)
      - 0 to 4.3 ns
-     - 1.829 / 0.023
-     - 27.434 / 0.022
+     - 2.036 / 0.083
+     - 27.644 / 0.081
    * - tile outputs (1)
      - 0 to 4.3 ns
-     - 3.291 / 0.228
-     - 28.896 / 0.229
+     - 3.328 / 0.214
+     - 28.930 / 0.215
    * - spec inputs (1)
      - 0 to 3.9 ns
-     - 1.914 / 0.299
-     - 27.119 / 0.298
+     - 1.922 / 0.307
+     - 27.130 / 0.306
    * - spec outputs (84)
      - 0 to 3.9 ns
-     - 3.422 / 0.128
-     - 28.627 / 0.129
+     - 3.873 / 0.116
+     - 29.075 / 0.118
    * - synth inputs (1)
      - 0 to 4.8 ns
-     - 0.533 / 0.204
-     - 26.638 / 0.203
+     - 0.535 / 0.116
+     - 26.643 / 0.114
    * - synth outputs (9)
      - 0 to 4.8 ns
-     - 1.683 / 0.195
-     - 27.788 / 0.197
+     - 1.725 / 0.144
+     - 27.827 / 0.145
    * - reg inputs (50)
      - 0 to 10 ns
-     - 6.725 / 0.348
-     - 26.332 / 0.299
+     - 6.720 / 0.142
+     - 26.327 / 0.091
    * - reg outputs (33)
      - 0 to 10 ns
-     - 8.432 / 0.386
-     - 28.576 / 0.325
+     - 9.073 / 0.145
+     - 29.218 / 0.086
    * - scan inputs (34)
      - 0 to 3.5 ns
-     - 2.439 / 0.103
-     - 25.876 / 0.102
+     - 2.470 / 0.081
+     - 26.215 / 0.080
    * - scan outputs (34)
      - 0 to 3.5 ns
-     - 0.612 / 0.181
-     - 25.417 / 0.182
+     - 2.142 / 0.138
+     - 25.847 / 0.140
    * - test inputs (2)
      - -
      - unconstrained / unconstrained
      - unconstrained / unconstrained
    * - resets inputs (6)
      - -
-     - 6.241 / unconstrained
+     - 6.260 / unconstrained
      - unconstrained / unconstrained
    * - clocks inputs (5)
      - -
      - - / -
      - unconstrained / unconstrained
 
-The two tables were written by ``scripts/checks/csv_table.py`` (commit 73c6662) from the reports' CSV files of the release build. The "clocks" rows in ``shift`` are ``adcN_clk`` and ``cfg_clk``, which are no clocks there. ``make port-budgets`` fails if any other port has no timed path, leaving aside the unread inputs and constant outputs that the sign-off configuration allows (``tile_pos[1:0]``, ``spec_step[1:0]``).
+The two tables were written by ``scripts/checks/csv_table.py`` (unchanged since commit 73c6662) from the reports' CSV files of R10 and TR10. The "clocks" rows in ``shift`` are ``adcN_clk`` and ``cfg_clk``, which are no clocks there. ``make port-budgets`` fails if any other port has no timed path, leaving aside the unread inputs and constant outputs that the sign-off configuration allows (``tile_pos[1:0]``, ``spec_step[1:0]``).

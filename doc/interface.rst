@@ -322,7 +322,7 @@ Test mode
 Physical interface
 ------------------
 
-The block is a hard macro. The figures as built are those of the release (runs R10 and TR7), each beside the specification's; the integration notes give the pins bus by bus, the ADC port data sheet and the port budgets by group.
+The block is a hard macro. The figures as built are those of release 1.1 (the channel of run R10 and the top of run TR10), each beside the specification's; the integration notes give the pins bus by bus, the ADC port data sheet and the port budgets by group.
 
 .. list-table::
    :header-rows: 1
@@ -348,16 +348,16 @@ The block is a hard macro. The figures as built are those of the release (runs R
      - 36 straps of each on TopMetal2, 4 um wide at a 50 um pitch, east to west over the whole block; the partitions' supply pins are TopMetal1 straps, 21 of each, 3.2 um wide at a 37.8 um pitch
    * - ``clk_core`` entry and insertion
      - west, within 30 um of the southwest corner; at most 5.1 ns to any sink, skew at most 0.8 ns block-wide and 0.5 ns in a partition
-     - west at y = 20.2 um on Metal3; 3.256 to 3.839 ns at the slow corner, 1.432 to 1.665 ns at the fast one; skew 0.582 ns block-wide and at most 0.289 ns in a partition (slow, both modes)
+     - west at y = 20.2 um on Metal3; 3.254 to 3.829 ns at the slow corner, 1.433 to 1.663 ns at the fast one; skew 0.575 ns block-wide and at most 0.290 ns in a partition (slow, both modes)
    * - ``adcN_clk`` insertion
      - at most 2.7 ns, skew at most 0.5 ns
-     - 1.498 to 1.656 ns, skew 0.155 ns (slow)
+     - 1.498 to 1.657 ns, skew 0.155 ns (slow)
    * - ADC window at the pins
      - data valid 4.5 ns before to 1.0 ns after the rising edge of ``adcN_clk``
      - needs 0.61 ns of setup and 0.52 ns of hold at the slow corner, 0.34 and 0.31 ns at the fast one
    * - port budgets in ``func``
      - outside delay 4.3 ns (``row_*``, ``tile_*``), 3.9 ns (``spec_*``), 4.8 ns (``synth_*``), 10 ns of 20 (``reg_*``)
-     - worst slack inside 0.533 ns of setup (``synth_*``, slow) and 0.023 ns of hold (``tile_data``, fast)
+     - worst slack inside 0.535 ns of setup (``synth_*``, slow) and 0.083 ns of hold (``tile_data``, fast), and 0.081 ns of hold at the scan inputs
    * - port budgets in ``shift``
      - 20 ns outside of the 50 ns test cycle at every port
-     - worst slack inside 25.417 ns of setup and 0.022 ns of hold
+     - worst slack inside 25.847 ns of setup and 0.080 ns of hold

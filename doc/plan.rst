@@ -347,22 +347,22 @@ Clocks
 
 Every partition has its ``clk_core`` pin at the middle of its south edge. The four pins are then 849.6 um apart, with their mean at x = 1,699.76 um, and a two-level H centred on that mean reaches them with equal wire. The top's own sinks hang on the same H and are delayed to the partitions' latency, which the tree script reads from the channel's timing view. Inside a partition the tree climbs the west strip to the north band and the two lane bands. The SRAM clock pins hang on the register tree next to their capture flops, not on a separate macro tree. The kit's Liberty limits fanout to 8, on clock nets too, so each entry's clock gate in the FIFO drives its 32 flops through a small tree of its own.
 
-Insertion delay of clk_core, pin to any sink, at the slow corner, planned and as built in the release (run TR7, ``make clock-tree`` flat through the partitions with the sign-off parasitics, late arrivals with the 5% derate):
+Insertion delay of clk_core, pin to any sink, at the slow corner, planned and as built in release 1.1 (run TR10, ``make clock-tree`` flat through the partitions with the sign-off parasitics, late arrivals with the 5% derate):
 
 ==================================================  =======  ==========  =========================================
 part                                                planned  as built    basis
 ==================================================  =======  ==========  =========================================
-trunk and H, pin to a partition's ``clk_core`` pin  2.3 ns   1.474 ns    estimate; measured to the latest pin
+trunk and H, pin to a partition's ``clk_core`` pin  2.3 ns   1.482 ns    estimate; measured to the latest pin
 inside a partition                                  1.8 ns   2.18 ns     estimate; latest register less its pin
-total                                               4.1 ns   3.839 ns    measured: the latest sink, an SRAM clock pin of the corner turn
+total                                               4.1 ns   3.829 ns    measured: the latest sink, an SRAM clock pin of the corner turn
 with 5% late derate                                 4.3 ns   (included)
 limit                                               5.1 ns   5.1 ns      the specification's
-margin                                              0.8 ns   1.26 ns
+margin                                              0.8 ns   1.27 ns
 ==================================================  =======  ==========  =========================================
 
-The first full pass measured 3.45 ns for the trunk and H to the partition pins (run F3, with placed channel views) and 1.5 to 1.9 ns inside the routed channel (the stage check of run E1), about 5.3 ns in all, which was over the limit (review row F-1). The trunk and H on Metal4 to TopMetal1 with double width brought the partition pins to about 1.47 ns. Since TR6 every register of a partition arrives 1.9 to 2.2 ns after its pin, and the top's own registers, padded to the same latency, at 3.26 to 3.71 ns.
+The first full pass measured 3.45 ns for the trunk and H to the partition pins (run F3, with placed channel views) and 1.5 to 1.9 ns inside the routed channel (the stage check of run E1), about 5.3 ns in all, which was over the limit (review row F-1). The trunk and H on Metal4 to TopMetal1 with double width brought the partition pins to about 1.47 ns. In TR10 every register of a partition arrives 1.9 to 2.2 ns after its pin, and the top's own registers are padded to the same latency, the earliest of them (a flop of the row arbiter's buffer) at 3.254 ns.
 
-The block-wide skew limit of 0.8 ns is split into 0.5 ns among the sinks of one partition, which is that partition's own limit, and 0.3 ns among the four partition pins and the top's own sinks. As built (TR7, slow corner) the block-wide skew is 0.582 ns, and 0.234 ns in a partition in ``func`` and 0.289 ns in ``shift``. The top's balance step pads each side of an H leaf to the latest one: the top's registers under each local tap, each clock gate under a gate tap with its own registers, each partition pin with the insertion of the channel's view, each corner-turn SRAM clock pin, and the cfg_clk mux's test input (``runs/clock_figures.rst``).
+The block-wide skew limit of 0.8 ns is split into 0.5 ns among the sinks of one partition, which is that partition's own limit, and 0.3 ns among the four partition pins and the top's own sinks. As built (TR10, slow corner) the block-wide skew is 0.575 ns, and 0.234 ns in a partition in ``func`` and 0.290 ns in ``shift``. The top's balance step pads each side of an H leaf to the latest one: the top's registers under each local tap, each clock gate under a gate tap with its own registers, each partition pin with the insertion of the channel's view, each corner-turn SRAM clock pin, and the cfg_clk mux's test input (``runs/clock_figures.rst``).
 
 In ``shift`` mode the adc_clk and cfg_clk sinks become clk_core sinks, and the insertion and skew limits of clk_core hold in both modes. The test input of each partition's adc_clk mux therefore comes from a dedicated branch of the partition's clk_core tree up its west strip, tapped so that the ADC-domain flops arrive within 0.5 ns of the partition's core flops. The test input of the cfg_clk mux is taken from the top's balanced level and padded to the block's latency. Functional paths between domains are timed in ``shift`` as well, because the scan flops' data checks have no scan-enable condition, and their hold is repaired from the same budget.
 
@@ -514,7 +514,7 @@ setup  12.5 - 8.0 - 0.26 - 0.35 + 0.95 L - 1.05 d  4.45 ns
 hold   1.0 - 0.05 + 0.22 + 0.95 d - 1.05 L         0.53 ns
 =====  ==========================================  =====================================
 
-Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The plan put the capture flops on a short branch right after the clock mux (L of 0.7 ns). Beyond about 1.2 ns of L each ADC input needs hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. As built, the capture flops share the domain's balanced tree, and every ADC-domain register sees the clock 1.37 to 1.52 ns after the partition's pin at the slow corner (``make clock-tree`` on the channel with its sign-off parasitics, runs R9 and R10, late arrivals with the 5% derate), and 1.50 to 1.66 ns after the block's pin. Each of the 30 ADC inputs therefore starts with a hold cell. At the block's pins, behind the top's port buffers, the release build (run TR7) leaves 3.888 ns of setup slack and 0.478 ns of hold slack against the window at the slow corner, and 4.157 and 0.689 ns at the fast corner, so the data must be valid 0.61 ns before and 0.52 ns after the edge at worst. Mbabane-SACC integration notes give the port as built.
+Here 0.35 ns and -0.22 ns are the capture flop's setup and hold. The window leaves 4.24 ns for setup and 0.95 ns for hold before the flop's own needs, and every nanosecond of capture-clock insertion moves one to the other. The window is late-biased, so hold is the edge to watch. The plan put the capture flops on a short branch right after the clock mux (L of 0.7 ns). Beyond about 1.2 ns of L each ADC input needs hold cells, and at the specification's 2.7 ns insertion limit about 1.6 ns of them. As built, the capture flops share the domain's balanced tree, and every ADC-domain register sees the clock 1.37 to 1.52 ns after the partition's pin at the slow corner (``make clock-tree`` on the channel with its sign-off parasitics, runs R9 and R10, late arrivals with the 5% derate), and 1.50 to 1.66 ns after the block's pin (run TR10, flat through the partitions). Each of the 30 ADC inputs therefore starts with a hold cell. At the block's pins, behind the top's port buffers, the sign-off timing of run TR10 leaves 3.887 ns of setup slack and 0.478 ns of hold slack against the window at the slow corner, and 4.157 and 0.689 ns at the fast corner, so the data must be valid 0.61 ns before and 0.52 ns after the edge at worst. Mbabane-SACC integration notes give the port as built.
 
 Ports
 ~~~~~
@@ -524,14 +524,14 @@ The other ports are timed against the mean clock arrival at their registers. Wha
 ============================  =============  ===========  =====================================
 ports                         outside delay  left inside  as built: worst setup slack (slow) and hold slack (fast), func
 ============================  =============  ===========  =====================================
-``row_*``, ``tile_*``         4.3 ns         4.1 ns       0.776 and 0.023 ns (``tile_data`` in)
-``spec_*``                    3.9 ns         4.5 ns       1.914 and 0.128 ns
-``synth_*``                   4.8 ns         3.6 ns       0.533 and 0.195 ns
-``reg_*`` (cfg_clk, 20 ns)    10 ns          9.7 ns       6.725 and 0.348 ns
-``scan_*`` in func            3.5 ns         4.9 ns       0.612 and 0.103 ns
+``row_*``, ``tile_*``         4.3 ns         4.1 ns       0.657 ns (``row_ready``) and 0.083 ns (``tile_data``)
+``spec_*``                    3.9 ns         4.5 ns       1.922 and 0.116 ns
+``synth_*``                   4.8 ns         3.6 ns       0.535 and 0.116 ns
+``reg_*`` (cfg_clk, 20 ns)    10 ns          9.7 ns       6.720 and 0.142 ns
+``scan_*`` in func            3.5 ns         4.9 ns       2.142 and 0.081 ns
 ============================  =============  ===========  =====================================
 
-Every port is planned with a register near its pin, so 3.6 ns is ample. The as-built column is the release's (run TR7, ``make port-budgets LEVEL=sacc_top``, the top with the channel's views and its sign-off parasitics), the worst over inputs and outputs of each group. In ``shift`` every port has 20 ns outside of the 50 ns test cycle, and the worst slack is 25.417 ns of setup (``scan_out``) and 0.022 ns of hold (``tile_data``). The integration notes give the table by group and direction.
+Every port is planned with a register near its pin, so 3.6 ns is ample. The as-built column is that of release 1.1 (run TR10, ``make port-budgets LEVEL=sacc_top``, the top with the channel's views and its sign-off parasitics), the worst over inputs and outputs of each group. In ``shift`` every port has 20 ns outside of the 50 ns test cycle, and the worst slack is 25.847 ns of setup (``scan_out``) and 0.080 ns of hold (``scan_in``). The integration notes give the table by group and direction.
 
 Hold-buffer budget
 ~~~~~~~~~~~~~~~~~~
@@ -558,7 +558,7 @@ Hold cells may take at most 10% of the standard-cell area at each level, in both
      - 176 pins x 2 x 16.3 = 5,750 um2
      - 24,250 um2
 
-As built (runs R10 and TR7, ``make hold-buffers``): 247 hold cells of 4,033 um2 in a channel, 1.91% of its 211,167 um2, and 3,108 of 50,752 um2 at the top, 9.18% of its 552,799 um2. The top's estimate of 300,000 um2 of cells was low by nearly half (see Sizes), and its hold cells outgrew the SRAM padding planned for them through the corner turn's balanced clock gates (``runs/clock_figures.rst``).
+As built (``make hold-buffers``), a channel of run R10 has 247 hold cells of 4,033 um2, 1.91% of its 211,167 um2, and the top of run TR10 has 345 of 5,641 um2, 1.11% of its 507,858 um2. The top's estimate of 300,000 um2 of cells was low by about 40% (see Sizes), but its hold cells now take less than the 5,750 um2 planned for SRAM padding. Release 1.0's top (run TR7) had 3,108 hold cells of 50,752 um2, 9.18% of its cell area. Its placement step repaired hold against ideal clocks and put 1,221 cells on paths that had ample hold once the tree was built. Its repair after the tree kept a margin of 0.15 ns, which put a cell on every scan-data pin with 0.05 to 0.15 ns of slack. Release 1.1 repairs hold only once the tree is built, with a margin of 0.05 ns, and once more in ``func`` on the extracted wires of the routed top, as the run record Top hold cells recovered (TR8 to TR11, P7) describes.
 
 A two-port SRAM has 54 driven inputs (port A address and two enables, port B address, data and two enables), and a single-port SRAM has 44. The rest of the budget covers the ADC capture path into the FIFO, the long clk_core paths into the partitions and the shift paths between domains. The top's area is an estimate from the planned cell count.
 
@@ -584,7 +584,7 @@ The planned counts are those of synthesis without buffers and ties: 8,040 cells 
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
 
-``make cell-kinds`` puts every placed cell of a level's routed database in one kind: a cell whose name the synthesized netlist holds is logic from synthesis (kept, resized, or swapped for its scan twin), and every other cell is put in a kind by the name that the tool or script that added it gives. The totals equal the sign-off command's placed counts. Channel of run R9 (the release's R10 has the same layout) and top of run TR6 (the same as the release's TR7):
+``make cell-kinds`` puts every placed cell of a level's routed database in one kind: a cell whose name the synthesized netlist holds is logic from synthesis (kept, resized, or swapped for its scan twin), and every other cell is put in a kind by the name that the tool or script that added it gives. The totals equal the sign-off command's placed counts. Channel of run R9 (the release's R10 has the same layout) and top of run TR10, the top of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -599,26 +599,26 @@ Placed cells by kind
    * - logic from synthesis, cell kept
      - 5,610
      - 52,946
-     - 12,326
-     - 105,094
+     - 12,315
+     - 104,994
      - 8,040 and 17,054 in all, as synthesized
    * - logic from synthesis, resized
      - 22
      - 299
-     - 365
-     - 5,440
+     - 376
+     - 5,597
      -
    * - flops swapped for their scan twins
      - 1,893
      - 120,219
      - 4,571
-     - 290,509
+     - 290,511
      - every flop
    * - hold cells
      - 247
      - 4,033
-     - 3,108
-     - 50,752
+     - 345
+     - 5,641
      - about 7,050 and 5,750 um2 of SRAM input padding (Hold-buffer budget)
    * - clock tree, tree builder
      - 315
@@ -648,25 +648,25 @@ Placed cells by kind
      - 1,358
      - 9,994
      - 3,815
-     - 29,130
+     - 29,163
      -
    * - repair: long wires, slew and capacitance
      - 59
      - 873
-     - 1,126
-     - 24,654
+     - 1,129
+     - 24,747
      -
    * - repair: timing buffers
      - 24
      - 283
-     - 88
-     - 1,549
+     - 95
+     - 1,617
      -
    * - antenna diodes
      - 51
      - 278
-     - 124
-     - 675
+     - 109
+     - 593
      -
    * - tie cells
      - 1,039
@@ -677,18 +677,18 @@ Placed cells by kind
    * - placed standard cells
      - 11,153
      - 211,167
-     - 28,373
-     - 552,799
+     - 25,605
+     - 507,858
      - about 10,000 and 22,000 after repair (runs P5, P4)
 
-The top places 51% more cells than it synthesizes (18,829, macros aside). Most of the growth is in four kinds, and for each the count was compared with what its function needs:
+The top places 36% more cells than it synthesizes (18,829, macros aside). Most of the growth is in the fanout repair, the clock trees and the long-wire repair, and each kind was compared with what its function needs:
 
-- Fanout repair (3,815 cells) is set by the kit's fanout limit of 8, which the sign-off command applies to every net. Two nets take 1,568 of these buffers in TR6: ``scan_en`` behind its port buffer (801 buffers for 4,616 scan-enable pins) and the synchronized core reset (767 buffers for about 4,480 reset pins). A tree of fanout 8 needs at least one buffer for every seven loads, about 660 and 640. The rest are the row arbiter's write enables (about 30 buffers for each 81-bit word) and the corner turn's selects. At most about 270 of these cells could be recovered, by building those two nets as balanced trees of their own; the rest is what the limit asks.
-- Hold cells (3,108) are 9.18% of the top's cell area against the specification's 10% (``make hold-buffers``). In TR5, before the clock gates were balanced one by one, they were 2,422 and 7.33%. The growth is in the corner turn's reorder slots (612 to 1,087 cells), whose 40 gates now each carry two or three delay cells of their own, so that the clock paths of slot and skid share less and the derate takes more of the hold margin (``runs/clock_figures.rst``). A common pad at each gate tap for the delay that all its gates need, and a gate's own cells only for the rest, would recover most of the 686 added cells.
-- The clock trees (1,644 cells) and the long-wire repair (1,126 cells) follow from the 3,600 um die: the trunk and H, and the wires from the south-edge ports and the SRAMs to the four partitions along the north edge. The long-wire buffers are 4.5% of the cell area.
-- The scan swap adds no cell, and the 4,571 scan flops take 53% of the top's cell area.
+- Fanout repair (3,815 cells) is set by the kit's fanout limit of 8, which the sign-off command applies to every net. A trace of release 1.0's databases (TR7, whose routed top holds the same 3,815 fanout buffers as TR10) found two nets that take 1,568 of them: ``scan_en`` behind its port buffer (801 buffers for 4,616 scan-enable pins) and the synchronized core reset (767 buffers for 4,396 reset pins). Trees of fanout 8 need at least 659 and 627 buffers for them. The rest are the row arbiter's write enables (about 30 buffers for each 81-bit word) and the corner turn's selects. Run P7 built both nets as planned trees of fanout 8 before the placement's repair. The trees took 280 fewer buffers but 661 um2 more area, because each tree buffer is at least a ``buf_2`` where the repair uses ``buf_1``, so release 1.1 keeps the repair's buffers (run record Top hold cells recovered (TR8 to TR11, P7), section Planned buffer trees for scan_en and the core reset).
+- The clock trees (1,644 cells) and the long-wire repair (1,129 cells) follow from the 3,600 um die: the trunk and H, and the wires from the south-edge ports and the SRAMs to the four partitions along the north edge. The long-wire buffers are 4.9% of the cell area.
+- Hold cells (345 of 5,641 um2) are 1.11% of the top's cell area (``make hold-buffers``), against 3,108 cells and 9.18% in release 1.0 (TR7). Release 1.1 no longer repairs hold at placement, before the clocks are known, and keeps a margin of 0.05 ns in place of 0.15 ns (see Hold-buffer budget).
+- The scan swap adds no cell, and the 4,571 scan flops take 57% of the top's cell area.
 
-The first estimate of 15,000 top cells was made from the logic alone, without the fanout limit, hold repair and clock trees, which together add about 8,600 cells.
+The first estimate of 15,000 top cells was made from the logic alone, without the fanout limit, hold repair and clock trees, which together add about 5,800 cells in TR10.
 
 RTL freeze
 ~~~~~~~~~~

@@ -100,16 +100,16 @@ The sign-off command's coverage check on the frozen RTL, in the sign-off runs of
 Gate-level simulation
 ---------------------
 
-The sign-off command's gatesim check ran every one of the twelve bench runs on the synthesized netlist and on the final routed netlist of each level, each from four start states (three random seeds and all ones): 24 items at each level, all passed, in the sign-off runs of R9 (1,261 s) and TR5 (2,522 s), and again in the release build's runs of R10 (669 s) and TR7 (2,629 s). The runs use the kit's cell models with zero delay, so they show the netlists' function and reset behaviour, not their timing, which the sign-off timing checks and ``make flat-timing`` cover.
+The sign-off command's gatesim check ran every one of the twelve bench runs on the synthesized netlist and on the final routed netlist of each level, each from four start states (three random seeds and all ones): 24 items at each level, all passed, in the sign-off runs of R9 (1,261 s) and TR5 (2,522 s), again in the release build's run of R10 (669 s), and on the top of release 1.1 in the sign-off run of TR10 (695 s). The runs use the kit's cell models with zero delay, so they show the netlists' function and reset behaviour, not their timing, which the sign-off timing checks and ``make flat-timing`` cover.
 
 Other checks
 ------------
 
 The project's four-state simulation (``make four-state``, Icarus) drives every input to a known value, asserts and releases each reset, and checks the nine single-bit outputs of ``sacc_top`` for X and Z in every core cycle: none in 1,153 cycles (``make signoff`` from a clean checkout, at R9 and TR5, and in the release build).
 
-The scan shift simulation (``make scan-shift``) shifts an alternating pattern and its complement through every chain of the routed netlists, with the chain lengths of the scan stitch report, in ``make signoff``:
+The scan shift simulation (``make scan-shift``) shifts an alternating pattern and its complement through every chain of the routed netlists, with the chain lengths of the scan stitch report. The channel's runs are those of ``make signoff``, and the top of release 1.1 was run on its own (``make scan-shift LEVEL=sacc_top``):
 
 - the channel (R9, and R10 in the release build): six chains of 197, 190, 190, 445, 436 and 435 flops, each out after as many cycles as it has flops;
-- the top (TR5, TR6, and TR7 in the release build): 34 chains, 24 through the four partitions, nine clk_core chains of 497 to 499 flops and the cfg_clk chain of 90, each out after its own length.
+- the top (run TR10): 34 chains, 24 through the four partitions, nine clk_core chains of 497 to 499 flops and the cfg_clk chain of 90, each out after its own length.
 
 This answers design review row DR-3: the reset synchronizers pass their pins through in test mode, and a shifted pattern crosses every reset synchronizer's scan flop without resetting a domain.

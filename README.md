@@ -52,8 +52,9 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
 | `make handoff` | routed database, GDS, LEF, Liberty of each mode and corner, netlist, SPEF of each corner and SDC of each mode for both levels in `build/handoff`, with a manifest of sizes and checksums |
 | `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization` | the project's own checks, each with `LEVEL=sacc_channel` or `LEVEL=sacc_top` where it applies |
-| `make cell-kinds`, `make port-budgets`, `make pin-summary`, `make view-figures` | reports: placed cells by kind, slack at the ports by group, pins and straps of the hand-off LEF, and the figures of the hand-off Liberty |
+| `make cell-kinds`, `make hold-breakdown`, `make port-budgets`, `make pin-summary`, `make view-figures` | reports: placed cells by kind, hold cells by the stage that added them and the endpoint that they protect, slack at the ports by group, pins and straps of the hand-off LEF, and the figures of the hand-off Liberty |
 | `make test-checks`, `make test-utilization` | each own check and report failing on its bad input in `tests/cases/checks` |
+| `signoff run signoff/sacc_top.toml -D decks=full --only drc --out DIR` | the top's DRC with the kit's extra rules as well, which a release run leaves out (about an hour) |
 
 Stages rerun when the content of their inputs changes. `build/` holds everything that is generated.
 
