@@ -34,7 +34,16 @@ No marker at either level. The top took 54 minutes, of which the longest of the 
 Release 1.1
 -----------
 
-The channel of release 1.1 is the channel of release 1.0, built again from the same files, so its result above stands for it.
+On the top of release 1.1 (TR10, in the main build at commit 0893241, while the sign-off run of the same database ran beside it):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3468 s
+           pass deck: ran 862 KLayout rules; markers in .../drc
+           note: black boxes, not checked inside: sacc_channel (passed in .../signoff/sacc_channel/report.json)
+           note: density was not checked
+
+No marker, in 58 minutes; the longest of the extra decks ran 46 minutes. The channel of release 1.1 is release 1.0's channel, so its run above stands for it. No marker had to be fixed at either level.
 
 What was not run
 ----------------
