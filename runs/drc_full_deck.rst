@@ -34,7 +34,7 @@ No marker at either level. The top took 54 minutes, of which the longest of the 
 Release 1.1
 -----------
 
-On the top of release 1.1 (TR10, in the main build at commit 0893241, while the sign-off run of the same database ran beside it):
+On the top of release 1.1 (TR10, in the main build at commit d7caa62, while the sign-off run of the same database ran beside it):
 
 .. code-block:: text
 
