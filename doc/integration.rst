@@ -95,7 +95,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.1 come from the top of run TR10, built from commit d7caa62, and from the channel of run R10, whose database and views are the same byte for byte as release 1.0's. Both manifests name the commit as ``d7caa62-dirty``. The working tree held an uncommitted change to the run table when the views were built, and no file that the views are built from differed from the commit.
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.1 come from the release build of commit 0893241 (runs R11 and TR12, ``runs/release_1_1.rst``), and their manifests name that commit. Their checksums equal those of the views that ``make handoff`` built from runs R10 and TR10, from which the figures in these notes were measured, except for the GDS and SPEF files, which differ only in the dates that their headers carry.
 
 .. list-table::
    :header-rows: 1

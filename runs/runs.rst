@@ -506,5 +506,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - not routed
      - 505,956
      - Top hold cells recovered
+   * - R11
+     - sacc_channel
+     - 0893241, release build, ``make signoff SIGNOFF_FLAGS=--release``
+     - detailed route, GDS, views of both modes, sign-off PASS with ``--release``; DEF the same as R10's
+     - 11,153
+     - +0.213 (sign-off)
+     - 0
+     - +0.069 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 211,167 (52.1%)
+     - Release 1.1
+   * - TR12
+     - sacc_top
+     - 0893241, release build, R11's views
+     - detailed route, GDS, sign-off PASS with ``--release`` (31 checks, record 18 of 18); DEF the same as TR10's
+     - 25,605
+     - +0.533 (sign-off)
+     - 0
+     - +0.029 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 507,858 (26.3% of the top's core)
+     - Release 1.1
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
