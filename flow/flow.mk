@@ -91,10 +91,10 @@ endef
 # stage or of the other level does not send a level back to placement
 channel_PLACE_HOOKS = cell_counts.tcl channel_global_place.tcl channel_keepouts.tcl channel_macros.tcl \
     channel_pdn.tcl channel_pins.tcl channel_resize.tcl fastroute.tcl global_connect.tcl make_tracks.tcl pins.tcl place_checks.tcl \
-    scan_replace.tcl scan_stitch.tcl strip_buffers.tcl placed_image.py
+    scan_replace.tcl scan_stitch.tcl share_ties.tcl spare_cells.tcl strip_buffers.tcl placed_image.py
 top_PLACE_HOOKS = cell_counts.tcl fastroute.tcl global_connect.tcl make_tracks.tcl pins.tcl place_checks.tcl \
-    scan_replace.tcl scan_stitch.tcl top_floorplan.tcl top_global_place.tcl top_keepouts.tcl top_pdn.tcl \
-    top_place_repair.tcl top_resize.tcl top_rows.tcl top_wire_rc.tcl placed_image.py
+    scan_replace.tcl scan_stitch.tcl share_ties.tcl spare_cells.tcl top_floorplan.tcl top_global_place.tcl top_keepouts.tcl top_pdn.tcl \
+    top_place_repair.tcl top_resize.tcl top_revision.tcl top_rows.tcl top_wire_rc.tcl placed_image.py
 
 $(eval $(call level,sacc_channel,channel,$(CHANNEL_VERILOG),))
 $(eval $(call level,sacc_top,top,$(TOP_VERILOG),$(FLOW_BUILD)/sacc_channel/abstract.done))

@@ -36,7 +36,9 @@ module top_csr (
     input  logic [3:0][31:0] csr_rdata
 );
 
-    localparam logic [31:0] BLOCK_ID = 32'h5ACC0001;
+    // Bits 7:0 of BLOCK_ID are the revision, which a metal-only change can set
+    localparam logic [23:0] BLOCK_TYPE = 24'h5ACC00;
+    localparam logic [7:0] REVISION = 8'h01;
 
     localparam logic [7:0] REG_BLOCK_ID = 8'h00;
     localparam logic [7:0] REG_SEQ_CONTROL = 8'h01;
@@ -63,6 +65,9 @@ module top_csr (
     logic             channel_hit;
     logic             top_write;
     logic [31:0]      top_read_value;
+    logic [7:0]       revision;
+    logic [7:0]       revision_high;
+    logic [7:0]       revision_low;
     logic [15:0]      interval_errors;
     logic [15:0]      tiles_in;
     logic [15:0]      tiles_out;
@@ -74,11 +79,24 @@ module top_csr (
     assign channel_hit = access_addr[15:12] == 4'd1 && access_addr[11:10] == 2'd0;
     assign top_write = start_access && top_hit && access_write;
 
+    // Each revision bit has a tie-high and a tie-low cell of its own, kept
+    // through synthesis and layout, and is wired to one of them. Moving the
+    // wire to the other cell changes the bit in metal alone.
+    for (genvar index = 0; index < 8; index++) begin : g_revision
+        (* keep *) sg13g2_tiehi u_high (
+            .L_HI (revision_high[index])
+        );
+        (* keep *) sg13g2_tielo u_low (
+            .L_LO (revision_low[index])
+        );
+        assign revision[index] = REVISION[index] ? revision_high[index] : revision_low[index];
+    end
+
     always_comb begin
         top_read_value = 32'd0;
         if (top_hit) begin
             case (number)
-                REG_BLOCK_ID: top_read_value = BLOCK_ID;
+                REG_BLOCK_ID: top_read_value = {BLOCK_TYPE, revision};
                 REG_SEQ_CONTROL: top_read_value = {30'd0, seq_continuous, sweep_active};
                 REG_TRACES_PER_STEP: top_read_value = {24'd0, traces_per_step};
                 REG_TRIGGER_INTERVAL: top_read_value = {8'd0, trigger_interval};

@@ -13,15 +13,17 @@ synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
 odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"
 gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.gds"
 
-# Release 1.1's own goals: less cell area and power than release 1.0
-# (run TR7: 552,799 um2 and 132.2 mW at the typical corner).
+# Release 1.2's own goals: release 1.1's cell area and power (run TR10:
+# 507,858 um2 and 131.5 mW at the typical corner), grown by no more than the
+# spares' own area (16 clusters of 290.3 um2) and leakage (55 nW, below the
+# figure's last digit).
 [[goal]]
 figure = "cell_area_um2"
-max = 552798
+max = 512503
 
 [[goal]]
 figure = "power_mw"
-max = 132.2
+max = 131.5
 
 # Corners: the kit's three, and the slow and fast ones again for shift,
 # under the names that give the same library with the same RC (slow with

@@ -59,6 +59,10 @@ export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+# The revision field's tie cells are kept from the floorplan's dead-logic
+# removal and tie repair, and placed beside their readers after global
+# placement (top_revision.tcl, also sourced by top_resize.tcl).
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_revision.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_rows.tcl
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
@@ -94,6 +98,14 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_global_place.tcl
+# Spare cells for metal-only ECOs (spare_cells.tcl), on the free rows of the
+# top strip. The channels between the partitions and the rows above them are
+# blocked, so no cluster stands there. The pin clearance is wider than the
+# port band.
+export SPARE_PREFIX = spare_
+export SPARE_CLUSTERS = 16
+export SPARE_CLUSTER_ROWS = 4
+export SPARE_PIN_CLEARANCE = 40
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/global_connect.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl

@@ -1,6 +1,7 @@
-# After global placement: scan chains, the ADC clock mux, then strip buffers on nets that cross the SRAM column
+# After global placement: scan chains, shared ties, the ADC clock mux, strip buffers on nets that cross the SRAM column, then spare cells
 set scripts [file dirname [info script]]
 source [file join $scripts scan_stitch.tcl]
+source [file join $scripts share_ties.tcl]
 
 # Global placement leaves the ADC clock mux near its pin, but the north band
 # is full, and legalization after the clock tree pushed it 390 um down into
@@ -28,3 +29,4 @@ if {[$mux getPlacementStatus] ne "FIRM"} {
 }
 
 source [file join $scripts strip_buffers.tcl]
+source [file join $scripts spare_cells.tcl]

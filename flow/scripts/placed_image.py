@@ -1,4 +1,4 @@
-"""Picture of a placed level from its DEF: cells coloured by unit, macros grey, pins black."""
+"""Picture of a placed level from its DEF: cells coloured by unit, spare cells navy, macros grey, pins black."""
 
 import argparse
 import re
@@ -15,6 +15,7 @@ UNITS = [
 ]
 OTHER = 0xA9A9A9
 MACRO = 0x606060
+SPARE = 0x000075
 
 
 def lef_sizes(paths):
@@ -34,6 +35,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -65,8 +67,13 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
-        colour = MACRO if not master.startswith("sg13g2_") else next(
-            (c for prefix, c in UNITS if name.replace("\\", "").startswith(prefix)), OTHER)
+        name = name.replace("\\", "")
+        if not master.startswith("sg13g2_"):
+            colour = MACRO
+        elif name.startswith(args.spare_prefix):
+            colour = SPARE
+        else:
+            colour = next((c for prefix, c in UNITS if name.startswith(prefix)), OTHER)
         shapes(colour).insert(box)
 
     # pins as marks large enough to see at block scale

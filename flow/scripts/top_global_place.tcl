@@ -1,7 +1,8 @@
-# After global placement: scan chains by location, a buffer on every port
-# that still lacks one, and the anchored cells of the row arbiter and the
-# corner turn released to the legalizer.
+# After global placement: scan chains by location, shared ties, a buffer on every port
+# that still lacks one, the anchored cells of the row arbiter and the corner
+# turn released to the legalizer, then spare cells.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] share_ties.tcl]
 
 # Port buffers where buffer_ports left none: the clock inputs other than
 # clk_core, which gets the trunk, inputs held by case analysis, and the scan
@@ -81,3 +82,5 @@ foreach unit {u_row_arbiter u_corner_turn} {
     }
 }
 utl::info FLW 958 "anchored cells released: $released"
+
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -6,3 +6,6 @@
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 source [file join [file dirname [info script]] top_wire_rc.tcl]
+
+# revision ties beside their readers
+source [file join [file dirname [info script]] top_revision.tcl]
