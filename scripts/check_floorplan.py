@@ -79,6 +79,10 @@ def standard_cells(block):
             yield inst
 
 
+def spare_prefix(config):
+    return config.get("SPARE_PREFIX") or "spare_"
+
+
 def overlap(a, b):
     return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
 
@@ -328,8 +332,11 @@ def check_scan(check, config):
     plain = [inst.getName() for inst in standard_cells(block) if inst.getMaster().getName().startswith("sg13g2_df")]
     if plain:
         check.fail(f"{len(plain)} flops are no scan flops, such as {plain[0]}")
+    # Spare flops stay off the chains, with their scan pins tied, so they
+    # neither show that the chains are stitched nor count as left off them.
+    spares = {name for name in scan_flops if name.startswith(spare_prefix(config))}
     stitched = [inst for inst in standard_cells(block)
-                if inst.getName() in scan_flops and inst.findITerm("SCD").getNet() is not None]
+                if inst.getName() in scan_flops - spares and inst.findITerm("SCD").getNet() is not None]
     if not stitched:
         check.note("scan chains are not stitched yet")
         return
@@ -348,6 +355,8 @@ def check_scan(check, config):
             if flop.getName() in on_chain:
                 check.fail(f"chain {port} loops back at {flop.getName()}")
                 break
+            if flop.getName() in spares:
+                check.fail(f"spare flop {flop.getName()} is on chain {port}")
             on_chain.add(flop.getName())
             length += 1
             roots.add(clock_root(flop.findITerm("CLK").getNet()))
@@ -365,9 +374,11 @@ def check_scan(check, config):
             check.fail(f"chain {port} is clocked from {sorted(str(r) for r in roots)}, not {root} alone")
         if last is not None and "stage1" in last.getName():
             check.fail(f"chain {port} ends on the synchronizer first stage {last.getName()}")
-    missing = len(scan_flops - on_chain)
+    if spares - on_chain:
+        check.note(f"{len(spares - on_chain)} spare flops set aside, on no chain by design")
+    missing = sorted(scan_flops - spares - on_chain)
     if missing:
-        check.fail(f"{missing} scan flops are on no chain")
+        check.fail(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
 
 
 def main():

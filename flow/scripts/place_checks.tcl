@@ -49,6 +49,13 @@ proc untimed {endpoint} {
     return [expr {[llength [find_timing_paths -to [object_named $endpoint] -path_delay max]] == 0}]
 }
 
+# A spare flop takes no clock and sits on no chain, so its pins are
+# unclocked and its endpoints untimed by design. Those two findings are set
+# aside for spare cells alone; any other finding at a spare still counts.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne "" ? $::env(SPARE_PREFIX) : "spare_"}]
+set spare_items 0
+set spare_cells {}
+
 utl::teeStringBegin
 check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
 set kind ""
@@ -58,6 +65,11 @@ foreach line [split [utl::teeStringEnd] "\n"] {
     }
     set item [string trim $line]
     if {$item eq ""} {
+        continue
+    }
+    if {[regexp {^(unclocked register|unconstrained endpoint)} $kind] && [string match "${spare_prefix}*/*" $item]} {
+        incr spare_items
+        dict set spare_cells [lindex [split $item /] 0] 1
         continue
     }
     if {[string match "input port*missing set_input_delay" $kind] && ![unbounded $item]} {
@@ -150,6 +162,7 @@ if {$mode eq "func"} {
     write_def $::env(RESULTS_DIR)/3_place.def
 }
 
+puts "place checks set aside $spare_items unclocked pins and untimed endpoints of [dict size $spare_cells] spare cells in $mode"
 foreach finding $findings {
     puts "FAIL $mode $finding"
 }

@@ -8,13 +8,17 @@ same function, or swapped for its scan twin. Every other cell is put in a
 kind by the name that the tool or script that added it gives, and a name
 that no rule knows stops the report, since the table would not add up.
 Fill, decap and tap cells are physical only and are counted apart; the
-sign-off command's placed count leaves them out as well.
+sign-off command's placed count leaves them out as well. Spare cells are a
+kind of their own, whatever their master, and a spare whose name or master
+is outside the spare-cell convention matches no rule.
 """
 
 import argparse
 import pathlib
 import re
 import sys
+
+import spares
 
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 SIZE = re.compile(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M | re.S)
@@ -90,6 +94,7 @@ def main():
     parser.add_argument("--synth", required=True, help="the synthesized netlist (1_2_yosys.v)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the areas")
     parser.add_argument("--csv", help="write the table here as well")
+    parser.add_argument("--spare-prefix", default=spares.PREFIX)
     args = parser.parse_args()
 
     for path in [args.routed, args.synth, *args.lef]:
@@ -113,6 +118,12 @@ def main():
             kind, source = "macros", "the plan"
         elif PHYSICAL.match(master):
             kind, source = "physical only (not placed cells)", "fill, decap and tap insertion"
+        elif name.startswith(args.spare_prefix):
+            spare = spares.parse(name, args.spare_prefix)
+            if spare is None or spares.MASTERS[spare[1]] != master:
+                unknown.append(f"{name} ({master})")
+                continue
+            kind, source = "spare cells", "spare-cell insertion after global placement"
         elif name in synth:
             before = synth[name]
             if before == master:
@@ -144,7 +155,7 @@ def main():
     placed = sum(count for kind, (count, _, _) in table.items() if kind not in ("macros", "physical only (not placed cells)"))
     cell_area = sum(area for kind, (_, area, _) in table.items() if kind not in ("macros", "physical only (not placed cells)"))
     order = ["logic from synthesis", "logic from synthesis: resized", "logic from synthesis: scan swap"] + \
-        [rule[0] for rule in RULES] + ["macros", "physical only (not placed cells)"]
+        [rule[0] for rule in RULES] + ["spare cells", "macros", "physical only (not placed cells)"]
     rows = []
     print(f"{args.level}: {len(synth)} cells in the synthesized netlist, {placed} placed standard cells")
     print(f"{'kind':36s} {'cells':>7s} {'share':>6s} {'area um2':>10s}  added by")

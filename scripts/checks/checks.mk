@@ -10,6 +10,8 @@ CHECKS_KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECKS_PYTHON := openroad -python -no_splash
 
 LEVEL ?= sacc_channel
+# Spare cells are known by this prefix, at both levels
+SPARE_PREFIX ?= spare_
 level_results = $(CHECKS_PROJECT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 level_reports = $(CHECKS_PROJECT)/build/flow/$(1)/reports/ihp-sg13g2/$(1)/base
 latest_odb = $(firstword $(wildcard $(addprefix $(call level_results,$(1))/,$(2))))
@@ -27,19 +29,21 @@ scan-shift: CHANNEL_ODB ?= $(call latest_odb,sacc_channel,6_final.odb 5_route.od
 scan-shift:
 	@test -n "$(ODB)" || { echo "scan-shift: $(LEVEL) has no placed database"; exit 1; }
 	$(if $(filter sacc_top,$(LEVEL)),@test -n "$(CHANNEL_ODB)" || { echo "scan-shift: the channel has no placed database"; exit 1; })
-	python3 $(CHECKS_DIR)/scan_shift.py $(LEVEL) --odb $(ODB) \
+	python3 $(CHECKS_DIR)/scan_shift.py $(LEVEL) --odb $(ODB) --spare-prefix $(SPARE_PREFIX) \
 	    --chains $(call level_reports,$(LEVEL))/scan_chains.rpt --out $(CHECKS_BUILD)/scan_shift/$(LEVEL) \
 	    $(if $(filter sacc_top,$(LEVEL)),--block-odb $(CHANNEL_ODB) \
 	        --block-chains $(call level_reports,sacc_channel)/scan_chains.rpt)
 
 # Release 1.1's own targets, below the specification's 10%: the top's
 # share cut from release 1.0's 9.18%, the channel's kept at its 1.91%.
+# Spare cells are left out of the hold cells and of the cell area, so the
+# share compares with release 1.1's, which had no spares.
 HOLD_TARGET_sacc_top = 6.0
 HOLD_TARGET_sacc_channel = 1.91
 hold-buffers: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb 5_route.odb 4_cts.odb 3_place.odb)
 hold-buffers:
 	@test -n "$(ODB)" || { echo "hold-buffers: $(LEVEL) has no placed database"; exit 1; }
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB) --target $(HOLD_TARGET_$(LEVEL))
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --odb $(ODB) --target $(HOLD_TARGET_$(LEVEL)) --spare-prefix $(SPARE_PREFIX)
 
 # Clock figures with the parasitics of the level's sign-off run at each
 # corner. The top is measured twice: as a level, with the channel's views of
@@ -174,7 +178,8 @@ HOLD_VIEWS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode):$(corn
 hold-breakdown: TIMING_VIEWS = $(HOLD_BREAKDOWN_OUT)
 hold-breakdown:
 	@mkdir -p $(HOLD_BREAKDOWN_OUT) && rm -f $(HOLD_BREAKDOWN_OUT)/*.csv
-	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_breakdown.py cells --results $(HOLD_RESULTS) --stages "$(HOLD_STAGES)" --out $(HOLD_BREAKDOWN_OUT)
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_breakdown.py cells --results $(HOLD_RESULTS) --stages "$(HOLD_STAGES)" \
+	    --spare-prefix $(SPARE_PREFIX) --out $(HOLD_BREAKDOWN_OUT)
 	$(call timing_views,$(LEVEL),$(HOLD_FINAL))
 	@status=0; \
 	for corner in slow fast; do \
@@ -216,6 +221,7 @@ test-hold-breakdown:
 	$(call expect_failure,hold_breakdown,python3 $(CHECKS_DIR)/hold_breakdown.py report hold_idle --stages "route=hold_idle.v:func" \
 	    --endpoints func:fast:$(HOLD_CASE_OUT)/endpoints_func_fast.csv --out $(HOLD_CASE_OUT),hold3 protects no endpoint with a hold check)
 	@grep -q "FAIL 1 of 3 hold cells" $(CHECKS_BUILD)/cases/hold_breakdown.log || { echo "hold_breakdown did not break down hold1 and hold2"; exit 1; }
+	@grep -q "2 spare cells (spare_\*) left out" $(HOLD_CASE_OUT)/cells.log || { echo "hold_breakdown did not leave out spare_c00_dly_0"; exit 1; }
 	$(call expect_failure,hold_breakdown_stage,$(HOLD_CASE_CELLS) --stages "place=$(HOLD_CASE)_place.odb:func route=$(HOLD_CASE).v:func",missing file $(HOLD_CASE)_place.odb (stage place))
 
 checks:
@@ -248,10 +254,14 @@ test-four-state:
 test-scan-shift:
 	$(call expect_failure,scan_shift,python3 $(CHECKS_DIR)/scan_shift.py broken_chain --netlist $(CHECKS_CASES)/broken_chain.v \
 	    --chains $(CHECKS_CASES)/broken_chain.rpt --out $(CHECKS_BUILD)/cases/scan_shift,came out after 2 cycles)
+	$(call expect_failure,scan_shift_spare,python3 $(CHECKS_DIR)/scan_shift.py spare_chain --netlist $(CHECKS_CASES)/spare_chain.v \
+	    --chains $(CHECKS_CASES)/spare_chain.rpt --out $(CHECKS_BUILD)/cases/scan_shift_spare,FAIL spare flop spare_c00_dff_0 takes its scan data from q0)
+	@grep -q "1 of 2 spare flops (spare_\*) on no chain" $(CHECKS_BUILD)/cases/scan_shift_spare.log || { echo "scan_shift failed the tied spare flop"; exit 1; }
 
 test-hold-buffers:
 	$(call expect_failure,hold_buffers,$(CHECKS_PYTHON) $(CHECKS_DIR)/hold_buffers.py --def $(CHECKS_CASES)/hold_heavy.def \
 	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef,FAIL 15.33% is over 10%)
+	@grep -q "2 spare cells (spare_\*) of 25 um2 left out" $(CHECKS_BUILD)/cases/hold_buffers.log || { echo "hold_buffers did not leave out the spares"; exit 1; }
 
 test-clock-tree:
 	$(call expect_failure,clock_tree,python3 $(CHECKS_DIR)/clock_tree.py slow_clock_branch \
@@ -280,11 +290,15 @@ CELL_KINDS_LEF = $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/lib
 cell-kinds:
 	@mkdir -p $(CHECKS_BUILD)/cell_kinds
 	python3 $(CHECKS_DIR)/cell_kinds.py $(LEVEL) --routed $(call level_results,$(LEVEL))/6_final.def \
-	    --synth $(call level_results,$(LEVEL))/1_2_yosys.v --lef $(CELL_KINDS_LEF) --csv $(CHECKS_BUILD)/cell_kinds/$(LEVEL).csv
+	    --synth $(call level_results,$(LEVEL))/1_2_yosys.v --lef $(CELL_KINDS_LEF) --csv $(CHECKS_BUILD)/cell_kinds/$(LEVEL).csv \
+	    --spare-prefix $(SPARE_PREFIX)
 
 test-cell-kinds:
 	$(call expect_failure,cell_kinds,python3 $(CHECKS_DIR)/cell_kinds.py slow_clock_branch \
 	    --routed $(CHECKS_CASES)/cell_kinds_unknown.def --synth $(CHECKS_CASES)/slow_clock_branch.v --lef $(CELL_KINDS_LEF),1 cells match no rule, such as mystery_cell_1)
+	$(call expect_failure,cell_kinds_spares,python3 $(CHECKS_DIR)/cell_kinds.py slow_clock_branch \
+	    --routed $(CHECKS_CASES)/cell_kinds_spares.def --synth $(CHECKS_CASES)/slow_clock_branch.v --lef $(CELL_KINDS_LEF),such as spare_c00_inv_1 (sg13g2_inv_2))
+	@grep -q "^cell_kinds: 1 cells match no rule" $(CHECKS_BUILD)/cases/cell_kinds_spares.log || { echo "cell_kinds did not know the other spares"; exit 1; }
 
 # Pins by edge and layer and the supply straps of a level's hand-off LEF
 .PHONY: pin-summary test-pin-summary
@@ -386,4 +400,74 @@ test-readout-assertion:
 	    { cat $(READOUT_BENCH)/build.log; echo "readout_settings_tb did not build"; exit 1; }
 	$(call expect_failure,readout_settings,$(READOUT_BENCH)/readout_settings_tb +verilator+error+limit+2,row settings changed one cycle before the scaled registers load)
 
-test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table test-hold-breakdown
+# Spare cells of a level by kind: count, area, use and reach, the planned
+# mix of every cluster, tie fanout, placement, and with a built tree the
+# clock and reset buffers that can take one more spare flop. SPARE_MIX is
+# the plan's count of each kind in a cluster, of which tie cells are the
+# least. SPARE_REACH_sacc_channel and SPARE_REACH_sacc_top are the plan's
+# farthest distance in um from a placed cell to the nearest unused spare of
+# each kind (Manhattan, between cell centres).
+SPARE_MIX = inv:2 nand2:2 nor2:2 aoi21:1 oai21:1 mux2:1 xor2:1 buf:1 dly:1 dff:2 diode:2 tielo:1 tiehi:1
+# The top's figure is set by the 128 ADC port buffers in the band above the
+# partitions, where no row is free for a cluster; every other cell of the
+# top lies within about 360 um of each kind.
+SPARE_REACH_sacc_channel = 370
+SPARE_REACH_sacc_top = 1600
+
+.PHONY: spare-cells test-spare-cells test-place-checks test-floorplan-spares test-utilization-spares
+spare-cells: ODB ?= $(call latest_odb,$(LEVEL),6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb)
+spare-cells:
+	@test -n "$(ODB)" || { echo "spare-cells: $(LEVEL) has no placed database"; exit 1; }
+	$(CHECKS_PYTHON) $(CHECKS_DIR)/spare_cells.py $(LEVEL) --odb $(ODB) --prefix $(SPARE_PREFIX) \
+	    --mix "$(SPARE_MIX)" --reach $(SPARE_REACH_$(LEVEL))
+
+test-spare-cells:
+	$(call expect_failure,spare_cells,$(CHECKS_PYTHON) $(CHECKS_DIR)/spare_cells.py spare_case --def $(CHECKS_CASES)/spare_cells.def \
+	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef \
+	    --mix "inv:2 nand2:1 xor2:1 dff:1 diode:1 tielo:1 tiehi:1" --reach 200,FAIL cluster c01 has no xor2)
+	@for finding in "MISS xor2: u_far/gate is 571.6 um" "FAIL tie spare_c01_tielo_0 drives 9 pins" "FAIL spare spare_c01_nand2_0 is PLACED" \
+	        "FAIL spare spare_c01_latch_0 (sg13g2_dlhq_1) is not named" "inv  *sg13g2_inv_1  *4  *22  *3  *1 " \
+	        "c00  .* clkbuf_leaf_0_clk_core  *2  *93.0  *u_core/reset_buffer  *2  *77.5"; do \
+	    grep -q "$$finding" $(CHECKS_BUILD)/cases/spare_cells.log || { echo "spare_cells missed: $$finding"; exit 1; }; \
+	done
+
+# The placement checks in shift mode on a database written from the case's
+# netlist. Without corners the kit's typical Liberty is read.
+PLACE_CASE_OUT = $(CHECKS_BUILD)/cases/place_checks
+test-place-checks:
+	@rm -rf $(PLACE_CASE_OUT) && mkdir -p $(PLACE_CASE_OUT)
+	@printf '%s\n' "read_lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef" "read_lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef" \
+	    "read_verilog $(CHECKS_CASES)/spare_place.v" "link_design spare_place" "write_db $(PLACE_CASE_OUT)/3_place.odb" \
+	    > $(PLACE_CASE_OUT)/database.tcl
+	@openroad -no_init -no_splash -exit $(PLACE_CASE_OUT)/database.tcl > $(PLACE_CASE_OUT)/database.log 2>&1 || \
+	    { cat $(PLACE_CASE_OUT)/database.log; echo "place_checks: the case's database was not written"; exit 1; }
+	$(call expect_failure,place_checks,RESULTS_DIR=$(PLACE_CASE_OUT) REPORTS_DIR=$(PLACE_CASE_OUT) SCRIPTS_DIR=$(FLOW_HOME)/scripts \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CORNERS= LIB_FILES=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    CHECK_MODE=shift CHECK_SDC=$(CHECKS_CASES)/spare_place.sdc SPARE_PREFIX=$(SPARE_PREFIX) \
+	    openroad -no_init -no_splash -exit $(CHECKS_PROJECT)/flow/scripts/place_checks.tcl,FAIL shift unclocked register/latch pins: idle/CLK)
+	@grep -q "set aside 2 unclocked pins and untimed endpoints of 2 spare cells" $(CHECKS_BUILD)/cases/place_checks.log || \
+	    { echo "place_checks did not set aside the two spare flops"; exit 1; }
+	@! grep -q "^FAIL.*spare_" $(CHECKS_BUILD)/cases/place_checks.log || { echo "place_checks failed a spare cell"; exit 1; }
+
+test-floorplan-spares:
+	$(call expect_failure,floorplan_spares,openroad -python -no_splash $(CHECKS_PROJECT)/scripts/check_floorplan.py sacc_channel \
+	    $(CHECKS_CASES)/spare_floorplan.mk --def $(CHECKS_CASES)/spare_floorplan.def \
+	    --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef,such as flop_off)
+	@for finding in "^FAIL 1 scan flops are on no chain" "^FAIL spare flop spare_c00_dff_1 is on chain 0" "^1 spare flops set aside"; do \
+	    grep -q "$$finding" $(CHECKS_BUILD)/cases/floorplan_spares.log || { echo "check_floorplan missed: $$finding"; exit 1; }; \
+	done
+
+# The utilization report's line of spare cells, beside the report's own
+# cases of test-utilization
+test-utilization-spares:
+	$(call expect_failure,utilization_spares,$(CHECKS_PYTHON) $(CHECKS_DIR)/utilization.py sacc_top \
+	    --def $(CHECKS_CASES)/utilization/spare_top.def --lef $(CHECKS_KIT_LEF)/sg13g2_tech.lef $(CHECKS_KIT_LEF)/sg13g2_stdcell.lef \
+	    $(CHECKS_CASES)/utilization/partition.lef,FAIL channel between u_chan2 and u_chan3 is 35.00 um wide)
+	@for figure in "standard cells  *6 cells, 145 um2" "spare cells among them  *4 cells, 82 um2"; do \
+	    grep -q "$$figure" $(CHECKS_BUILD)/cases/utilization_spares.log || { echo "utilization missed: $$figure"; exit 1; }; \
+	done
+
+test-utilization: test-utilization-spares
+
+test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table test-hold-breakdown \
+    test-place-checks test-floorplan-spares test-spare-cells

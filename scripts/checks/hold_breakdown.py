@@ -76,14 +76,18 @@ def odb_instances(path):
     return names
 
 
-def hold_cells(block):
-    """Hold cells by name, with master and area, by the rule of hold_buffers.py."""
+def hold_cells(block, spare_prefix):
+    """Hold cells by name, with master and area, and the number of spares left out, by the rule of hold_buffers.py."""
     dbu = block.getDbUnitsPerMicron()
     found = {}
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
         if not master.getType().startswith("CORE") or name.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        if inst.getName().startswith(spare_prefix):
+            spares += 1
             continue
         named = re.fullmatch(r"hold\d+", inst.getName().split("/")[-1])
         delay = name.startswith("sg13g2_dlygate")
@@ -93,17 +97,17 @@ def hold_cells(block):
                 continue
         if named or delay:
             found[inst.getName()] = (name, master.getWidth() * master.getHeight() / dbu / dbu)
-    return found
+    return found, spares
 
 
-def hold_buffers_count(final, lef, top):
+def hold_buffers_count(final, lef, top, spare_prefix):
     """Count and area that hold_buffers.py itself reports for the final database."""
     script = pathlib.Path(__file__).with_name("hold_buffers.py")
     openroad = shutil.which("openroad")
     if openroad is None:
         stop("no openroad on the path to run hold_buffers.py")
     source = {".odb": ["--odb"], ".def": ["--def"], ".v": ["--verilog"]}[final.suffix]
-    command = [openroad, "-python", "-no_splash", str(script), *source, str(final)]
+    command = [openroad, "-python", "-no_splash", str(script), *source, str(final), "--spare-prefix", spare_prefix]
     if lef:
         command += ["--lef", *lef]
     if top:
@@ -140,10 +144,11 @@ def cells_step(args):
     # Tech and design own the block, so both must live while it is read.
     tech, design = hold_buffers.load(loaded)
     block = design.getBlock()
-    cells = hold_cells(block)
+    cells, spares = hold_cells(block, args.spare_prefix)
     final_names = {inst.getName() for inst in block.getInsts()}
+    print(f"hold_breakdown: {spares} spare cells ({args.spare_prefix}*) left out, which are no hold cells")
 
-    count, area = hold_buffers_count(final, args.lef, args.top)
+    count, area = hold_buffers_count(final, args.lef, args.top, args.spare_prefix)
     total_area = sum(area_um2 for _, area_um2 in cells.values())
     if count != len(cells) or abs(area - total_area) > 1:
         stop(f"FAIL the breakdown has {len(cells)} hold cells of {total_area:.0f} um2, "
@@ -356,6 +361,7 @@ def main():
     cells.add_argument("--results", default=".")
     cells.add_argument("--lef", nargs="*", default=[])
     cells.add_argument("--top")
+    cells.add_argument("--spare-prefix", default="spare_")
     cells.add_argument("--out", required=True)
     report = steps.add_parser("report")
     report.add_argument("level")

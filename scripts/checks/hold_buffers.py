@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--top")
     parser.add_argument("--target", type=float, help="the project's own target in percent, below the limit")
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
     # Tech and design own the block, so both must live while it is read.
     tech, design = load(args)
@@ -60,6 +61,8 @@ def main():
 
     cell_area = 0.0
     hold_area = 0.0
+    spare_count = 0
+    spare_area = 0.0
     masters = collections.Counter()
     clock_delays = 0
     for inst in block.getInsts():
@@ -68,6 +71,13 @@ def main():
         if not master.getType().startswith("CORE") or name.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         area = master.getWidth() * master.getHeight() / dbu / dbu
+        # Spare delay cells and buffers protect no path. Spares stay out of
+        # the cell area too, so that the share compares with release 1.1's,
+        # which had none.
+        if inst.getName().startswith(args.spare_prefix):
+            spare_count += 1
+            spare_area += area
+            continue
         cell_area += area
         # repair_timing -hold takes the kit's delay cells and names its buffers
         # hold and a number, after the module path of the net that it splits.
@@ -87,6 +97,8 @@ def main():
     share = 100.0 * hold_area / cell_area
     if clock_delays:
         print(f"hold_buffers: {clock_delays} delay cells on clock nets belong to the clock tree")
+    print(f"hold_buffers: {spare_count} spare cells ({args.spare_prefix}*) of {spare_area:.0f} um2 left out, "
+          f"of the hold buffers and of the cell area below")
     for name, count in sorted(masters.items()):
         print(f"  {count:6d} {name}")
     print(f"hold_buffers: {block.getName()} has {sum(masters.values())} hold buffers of {hold_area:.0f} um2, "

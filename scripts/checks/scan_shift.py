@@ -9,6 +9,8 @@ import shutil
 import subprocess
 import sys
 
+import spares
+
 PROJECT = pathlib.Path(__file__).resolve().parents[2]
 CHECKS = PROJECT / "scripts" / "checks"
 MAX_FLOPS = 500
@@ -79,6 +81,19 @@ def read_ports(netlist, module):
     return ports
 
 
+def spare_flops(netlist, prefix):
+    """Spare flops of a flat netlist, and those of them whose scan data comes from anything but a spare tie."""
+    found, strays = 0, []
+    for name, pins in re.findall(rf"^\s*sg13g2_sdf\w+\s+\\?({re.escape(prefix)}[^\s(]*)\s*\((.*?)\);",
+                                 netlist.read_text(), re.MULTILINE | re.DOTALL):
+        found += 1
+        scan_data = re.search(r"\.SCD\(\s*(\S*?)\s*\)", pins)
+        net = scan_data[1].lstrip("\\") if scan_data else ""
+        if spares.tie_net(net, prefix) is None:
+            strays.append((name, net or "nothing"))
+    return found, strays
+
+
 # Zeros, an alternating run and its complement, one cycle later on each chain
 # so that crossed chains show. The run must match the testbench's driven().
 def pattern(chain, flush):
@@ -147,6 +162,7 @@ def main():
     parser.add_argument("--block-netlist", action="append", default=[])
     parser.add_argument("--block-chains")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", default=spares.PREFIX)
     args = parser.parse_args()
 
     for tool in ["verilator", "yosys"] + (["openroad"] if args.odb or args.block_odb else []):
@@ -174,6 +190,7 @@ def main():
     for number, database in enumerate(args.block_odb):
         args.block_netlist.append(str(write_netlist(database, out / f"block{number}.v")))
     ports = read_ports(netlist, args.level)
+    spare_count, strays = spare_flops(netlist, args.spare_prefix)
 
     # expected lengths, every scan port in a chain
     lengths = read_report(pathlib.Path(args.chains))
@@ -231,8 +248,15 @@ def main():
             verdict = f"PASS, came out after {length} cycles"
         failures += not verdict.startswith("PASS")
         print(f"chain {chain:2d}: {expected:3d} flops in the report, {verdict}")
+    # Spare flops take no clock and keep their scan pins tied, so they are
+    # on no chain and the shift does not see them.
+    print(f"scan_shift: {spare_count - len(strays)} of {spare_count} spare flops ({args.spare_prefix}*) on no chain, as planned")
+    for name, net in strays:
+        print(f"scan_shift: FAIL spare flop {name} takes its scan data from {net}, not from a spare tie")
     if failures:
         stop(f"FAIL {failures} of {chains} chains")
+    if strays:
+        stop(f"FAIL {len(strays)} spare flops are stitched")
     print(f"scan_shift: PASS, {chains} chains of {min(lengths.values())} to {max(lengths.values())} flops")
 
 

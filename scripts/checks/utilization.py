@@ -31,7 +31,7 @@ def floorplan_definitions():
     return module
 
 
-def measure_utilization(floorplan, block):
+def measure_utilization(floorplan, block, spare_prefix):
     if not block.getRows():
         stop(f"{block.getName()} has no rows, so its core area can't be measured")
     cells = list(floorplan.standard_cells(block))
@@ -57,6 +57,12 @@ def measure_utilization(floorplan, block):
     if free <= 0:
         stop(f"{block.getName()} has no core area outside its macros")
     print(f"  standard cells           {len(cells):9,d} cells, {area:,d} um2 (fill and decap left out)")
+    # Spares are placed cells like any other, so they stay in the figure and
+    # are shown apart only for what they cost.
+    spares = [inst.getMaster() for inst in cells if inst.getName().startswith(spare_prefix)]
+    spare_area = sum(master.getWidth() * master.getHeight() for master in spares) / block.getDbUnitsPerMicron() ** 2
+    print(f"  spare cells among them   {len(spares):9,d} cells, {spare_area:,.0f} um2 "
+          f"({100.0 * spare_area / area if area else 0:.1f}% of the cell area, {spare_prefix}*)")
     print(f"  core outside the macros  {free:,d} um2 ({len(floorplan.macros(block))} macros)")
     return 100.0 * area / free
 
@@ -109,7 +115,7 @@ def main():
     block = floorplan.load(args)
 
     print(f"utilization: {args.level} from {args.odb or args.def_file}")
-    utilization = measure_utilization(floorplan, block)
+    utilization = measure_utilization(floorplan, block, floorplan.spare_prefix(config))
     findings = measure_channels(block) if args.level == "sacc_top" else []
 
     # The outline is sized to give the target, so a level that is denser
