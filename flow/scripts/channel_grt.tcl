@@ -35,10 +35,13 @@ foreach {corner capacitance resistance} {slow 1.6 1.1 fast 0.9 1.0} {
 report_layer_rc -corner slow
 report_layer_rc -corner fast
 
-# Setup is repaired with some margin here, since this is its last repair.
-# Hold gets more than the tree's margin against the sign-off's fast corner.
+# Setup is repaired with some margin here. Hold keeps the tree's margin of
+# 0.05 ns, because the routing session repairs it again on the extracted
+# wires (channel_route_repair.tcl). Up to release 1.1 it had 0.1 ns here,
+# which added 45 of the channel's 250 hold cells in the first build with
+# spares.
 set ::env(SETUP_SLACK_MARGIN) 0.1
-set ::env(HOLD_SLACK_MARGIN) 0.1
+set ::env(HOLD_SLACK_MARGIN) 0.05
 
 # Split strip nets
 # A net driven from the strip with loads in two bands was still routed
