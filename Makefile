@@ -15,6 +15,8 @@ include flow/flow.mk
 -include flow/top_route.mk
 include scripts/checks/checks.mk
 include flow/signoff.mk
+include flow/eco.mk
+include flow/rehearsal.mk
 
 .PHONY: ci bench model-test place early floorplan-bad-input
 

@@ -106,7 +106,7 @@ signoff:
 	step utilization_sacc_top "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
 	step four_state "" $(SIGNOFF_MAKE) four-state; \
 	step flat_timing "" $(SIGNOFF_MAKE) flat-timing TOP_ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
-	step bad_cases "" $(SIGNOFF_MAKE) -k test-floorplan-check test-checks test-utilization
+	step bad_cases "" $(SIGNOFF_MAKE) -k test-floorplan-check test-checks test-utilization test-eco-check
 	$(signoff_summary)
 
 # Utilization of a level's latest database, or of ODB=...

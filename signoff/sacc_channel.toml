@@ -1,11 +1,17 @@
 # Channel partition as the flow builds it
-include = "signoff/sacc_channel.limits.toml"
+# A metal-only ECO is judged on its own flow variant with its [frozen] table:
+# signoff run signoff/sacc_channel.toml -D eco=NAME -D flow_variant=eco_NAME
+include = ["signoff/sacc_channel.limits.toml", "signoff/sacc_channel.eco_$eco.toml"]
 design = "designs/sacc_channel.json"
+
+[vars]
+eco = "none"
+flow_variant = "base"
 
 [files]
 synth = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/1_2_yosys.v"
-odb = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/6_final.odb"
-gds = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/6_final.gds"
+odb = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/$flow_variant/6_final.odb"
+gds = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/$flow_variant/6_final.gds"
 
 [[mode]]
 name = "func"

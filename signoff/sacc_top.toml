@@ -1,17 +1,21 @@
 # Top level as the flow builds it, with the routed channel's views
 # DRC rules by variant: "release" (the default) leaves out the kit's extra
 # rules, as a release run does over 10,000 cells, and "full" runs them
-# (signoff run ... -D decks=full --only drc).
-include = ["signoff/sacc_top.limits.toml", "signoff/sacc_top.decks_$decks.toml"]
+# (signoff run ... -D decks=full --only drc). A metal-only ECO is judged
+# on its own flow variant with its [frozen] table:
+# signoff run signoff/sacc_top.toml -D eco=NAME -D flow_variant=eco_NAME
+include = ["signoff/sacc_top.limits.toml", "signoff/sacc_top.decks_$decks.toml", "signoff/sacc_top.eco_$eco.toml"]
 design = "designs/sacc_top.json"
 
 [vars]
 decks = "release"
+eco = "none"
+flow_variant = "base"
 
 [files]
 synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
-odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.odb"
-gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/6_final.gds"
+odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/$flow_variant/6_final.odb"
+gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/$flow_variant/6_final.gds"
 
 # Release 1.2's own goals: release 1.1's cell area and power (run TR10:
 # 507,858 um2 and 131.5 mW at the typical corner), grown by no more than the

@@ -1,0 +1,4 @@
+# Null ECO: only the moved pin's old and new nets may differ
+[frozen]
+start = "build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/6_final.odb"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]

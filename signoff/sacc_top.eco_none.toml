@@ -1,0 +1,1 @@
+# No ECO: the build's own layout, with nothing to compare it with
