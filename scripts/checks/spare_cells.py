@@ -95,7 +95,7 @@ def output_net(inst):
 
 
 def clock_leaves(block, clock):
-    """Buffers of the clock's tree that drive register clock pins, none of them behind a clock gate."""
+    """Buffers and delay cells of the clock's tree that drive register clock pins, none of them behind a clock gate."""
     port = block.findBTerm(clock)
     if port is None or port.getNet() is None:
         return None, []
@@ -109,7 +109,8 @@ def clock_leaves(block, clock):
             if not isinstance(iterm, odb.dbITerm):
                 continue
             inst = iterm.getInst()
-            if not inst.getMaster().getName().startswith("sg13g2_buf"):
+            # the top balances its branches with delay cells in the tree
+            if not inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dly")):
                 continue
             built = built or inst.getName().startswith("clkbuf_")
             driver, out = output_net(inst)
