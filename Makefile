@@ -5,6 +5,7 @@
 #   make place       both levels through global placement
 #   make signoff     every level from a clean checkout to GDS, then the sign-off command
 #   make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+#   make eco-top     a metal-only ECO from eco/NAME on the routed top (ECO=NAME)
 
 SHELL := /bin/bash
 NUM_CORES ?= 8

@@ -189,3 +189,78 @@ Checked and found sound in the first readings: the corner-turn bank mapping with
 Checked and found sound in the reading of the floorplan change: the 2:1 die and its 439 um strip, channel widths of 29.6 and 29.76 um on whole tracks, the pin counts on the new edges, the strip's fill of about 39% outside the SRAM row, the port budgets over the longer distances (the trigger to u_chan3 needs about 3.4 ns of buffered wire of the 7.4 ns left), the ADC window without a port buffer (hold stays positive up to about 1.16 ns of clock insertion), the power grid's drop per strap, and the hold-buffer budgets. The sign-off command still asks for a buffer at every port, so the ADC ports got their buffers back (run TR2), and hold at them is met through the channel's own hold cells (RF-6).
 
 Checked and found sound in the reading of the freeze changes: FIFO order, drops and their count, the full boundary, pointer and select wrap and resets in mid-traffic at 8, 16 and 32 entries and at ADC clocks faster than clk_core; the select assertion, which fires on a forced wrong select; the readout's values against ``sat16((sum + r) >>> READOUT_SHIFT)`` at shifts 0, 31 and random, with the extreme sums; ``row_valid`` only two cycles after a credit; ``readout_active`` and ``chan_free`` against the last beat; and no unknown value on the new registers after reset.
+
+ECO readiness
+-------------
+
+The plan's section ECO readiness (spare cells, the revision field and the metal-only ECO flow of release 1.2) was read against the locked limits, the sign-off checks, the project's own checks and the kit, in the same way. The rows EV-1 to EV-5 come from that reading, and EV-6 to EV-12 from the first runs with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EV-1
+     - A detailed route in a new session on a routed database failed twice: DRT-1010 on the jogs to off-grid SRAM pins in the channel, and over 700 Metal1 spacing violations on four changed top nets. A metal-only ECO made that way never reaches sign-off.
+     - high
+     - Answered. The cause was the clock nets' non-default rules: a new session reads their tapered pin-access wires back without the taper and mends violations that the layout does not have. The ECO route holds the rules' spacing at the layer's own and keeps the untouched rule nets' wires. The SRAM pins are off the 0.48 um tracks at any placement (0.51 um pin pitch), and their jogs read back cleanly, so the macros keep their places.
+     - The null ECOs of run record Metal-only ECO flow and the null ECO: first router count 0, no antenna, ``[frozen]`` and sign-off passed on release 1.1's channel and top and on release 1.2's.
+   * - EV-2
+     - Antenna repair with diodes, and fill, add cells, so the frozen check's ``base_layers`` fails on any rerouted long net.
+     - high
+     - The ECO flow adds no diode and no fill, and fails on any added, removed or moved cell. Antennas are mended by routing, or by connecting the clusters' spare diodes in metal.
+     - The frozen check (``base_layers``, ``placement``) in the sign-off of the null ECO and of the rehearsal.
+   * - EV-3
+     - The project's own checks took spares for ordinary cells. The placement check failed on spare scan flops that are on no chain and whose clock pin is tied, and a spare delay cell counted as a hold cell (the channel's share would move from 1.910% to 1.916% with one cluster).
+     - high
+     - One instance-name prefix, ``spare_``, which the placement checks, the hold-cell reports, the cell kinds, scan shift and utilization know, each with a bad case.
+     - ``make test-checks`` and ``make test-utilization`` (the spare bad cases in ``tests/cases/checks``), and the release build's own checks.
+   * - EV-4
+     - A spare flop clocked from the nearest leaf makes that leaf's fanout 9 against the kit's limit of 8, and the same holds for the core-reset buffers, so ``electrical`` fails after the ECO.
+     - medium
+     - ``make spare-cells`` names, for each cluster, the nearest leaf and reset buffer with a free load and their distance, and an ECO connects a spare flop there (the plan, Clock and reset for a spare flop).
+     - ``make spare-cells`` on each routed level; the rehearsal's sign-off ``electrical`` and clock checks (run record ECO rehearsal).
+   * - EV-5
+     - A rehearsal that patches the testbench cannot pass ``lock``, and would fail ``make signoff`` if it were one of its ECOs.
+     - medium
+     - The rehearsal has its own target, outside ``make signoff`` and the release. It is signed off in a patched copy with no lock beside it and the same limits file, and its record says so.
+     - ``make eco-rehearsal`` and its run record ECO rehearsal.
+   * - EV-6
+     - The floorplan step's dead-logic removal deleted the unused tie cell of each revision bit, and its tie repair replaced the used one by a new cell, so only 8 of 16 revision cells reached placement and none kept its name.
+     - high
+     - ``top_revision.tcl`` runs ahead of the floorplan step and marks the 16 cells and their nets dont_touch, and every build stops (FLW-1110, FLW-1111) if a cell is missing.
+     - Every top build; the rehearsal's revision change.
+   * - EV-7
+     - ``global_connect`` skips dont_touch cells, so the revision ties' supply pins were left open and the place checks failed (``supply: u_csr/g_revision[0].u_high/VDD is unconnected``).
+     - medium
+     - The spares and the revision ties are joined to the rails before they are marked dont_touch.
+     - The place checks' supply check in every build.
+   * - EV-8
+     - The clock picture of the top's tree step destroys cells in a copy of the design, and odb refuses that for dont_touch cells (ODB-0362), so ``make cts-top`` stopped.
+     - medium
+     - The picture's copy clears dont_touch first.
+     - ``make cts-top`` in every build.
+   * - EV-9
+     - Eight clusters alone took the routed channel to 52.7%, over the 52.4% that the specification's 52% allows.
+     - high
+     - Nearby tied pins share one tie cell (1,039 to 199 in the channel).
+     - ``make utilization``: 51.2% in R13.
+   * - EV-10
+     - Shared ties took 6,100 um2 out of the channel's cell area, so its 250 hold cells read 1.99% against release 1.1's 1.91% (run R12).
+     - medium
+     - The channel's global route repairs hold with the tree's 0.05 ns margin, since the routing session repairs it again on extracted wires.
+     - ``make hold-buffers``: 234 cells, 1.86% in R13.
+   * - EV-11
+     - The band above the partitions and the channels between them hold no free row, so the top's 128 ADC port buffers are up to 1,600 um from a spare.
+     - low
+     - None. The plan states the figure, and every other cell of the top is within 360 um of each kind.
+     - ``make spare-cells`` against the plan's figure.
+   * - EV-12
+     - Two of the channel's clusters have no clock leaf with a free load nearer than 279 and 401 um, because their band's leaves are full.
+     - low
+     - None in the base layers. The plan gives the skew that the longer wire costs and the spare buffer as a way round it.
+     - ``make spare-cells`` lists each cluster's nearest free leaf and reset buffer.

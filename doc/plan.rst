@@ -315,6 +315,8 @@ wrapper                 contains                             notes
 ``reset_synchronizer``  two flops                            asserts at once, releases on the second edge, passes the pin when ``test_mode`` is 1
 ======================  ===================================  ============================================================================
 
+The revision field's tie cells are the one exception: ``top_csr`` instantiates them by name (see ECO readiness), because the design's file list has been fixed since release 1.0 and a wrapper would need a file of its own.
+
 Note that ``sg13g2_slgcp_1`` is on the platform's list of cells that synthesis and repair must not choose. The wrapper instantiates it by name, so it is kept, and the kit has no other size of it to swap to.
 
 Clocks
@@ -451,7 +453,7 @@ Outline
 
 The outline is fixed at the RTL freeze from the channel's cell area, so that each partition lands at the 52% target. The first full pass (run E1 in the run table) ended with 265,292 um2 of cells at 32 FIFO entries, 56.9% of an 820 by 1,330 um partition, and the plan then proposed a wider partition. The frozen RTL, with 16 entries, is about 20% smaller (run S3), so the partition became lower instead of wider. The width stays at 820 um, since the SRAM column and the 115 um west strip set it. Every band but the north one keeps its height, and the north band, which lost half of the FIFO, gives up the difference.
 
-The height comes from the frozen RTL's global route. At 820 by 1,280 um (run G1) the cells took 209,066 um2, 49.0% of the 426,469 um2 outside the SRAMs. Each um of height adds 810.24 um2 of free core (the core's width), and routing adds about 1% to the global route's area (diodes and the last hold cells), so 52% needs about 209,066 x 1.01 / 0.52 = 406,100 um2. That is 1,254 or 1,255 um of height, and 1,254 um, whose 329 rows leave 405,030 um2 outside the SRAMs, was taken. Run G2 at that size reached global route with 208,734 um2 (51.5%), and the routed channel (run R3) ended at 209,355 um2, 51.7%. R3 missed setup, and lower lane bands, which would have given the north band room, made setup worse (run R5b, review row RF-4). Run R8 meets timing at sign-off at this outline and these band heights with 211,167 um2 of cells, 52.1%, which confirms the outline.
+The height comes from the frozen RTL's global route. At 820 by 1,280 um (run G1) the cells took 209,066 um2, 49.0% of the 426,469 um2 outside the SRAMs. Each um of height adds 810.24 um2 of free core (the core's width), and routing adds about 1% to the global route's area (diodes and the last hold cells), so 52% needs about 209,066 x 1.01 / 0.52 = 406,100 um2. That is 1,254 or 1,255 um of height, and 1,254 um, whose 329 rows leave 405,030 um2 outside the SRAMs, was taken. Run G2 at that size reached global route with 208,734 um2 (51.5%), and the routed channel (run R3) ended at 209,355 um2, 51.7%. R3 missed setup, and lower lane bands, which would have given the north band room, made setup worse (run R5b, review row RF-4). Run R8 meets timing at sign-off at this outline and these band heights with 211,167 um2 of cells, 52.1%, which confirms the outline. Release 1.2's channel, with its spare cells and shared tie cells, has 207,226 um2, 51.2% (run R13, ECO readiness).
 
 The top keeps its 2:1 die of 3,600 by 1,800 um, and its 849.6 um pitch and 29.6 um channels. The partitions' row still starts 20 um below the north edge, so the strip below them grows from 450 to 526 um.
 
@@ -558,7 +560,7 @@ Hold cells may take at most 10% of the standard-cell area at each level, in both
      - 176 pins x 2 x 16.3 = 5,750 um2
      - 24,250 um2
 
-As built (``make hold-buffers``), a channel of run R10 has 247 hold cells of 4,033 um2, 1.91% of its 211,167 um2, and the top of run TR10 has 345 of 5,641 um2, 1.11% of its 507,858 um2. The top's estimate of 300,000 um2 of cells was low by about 40% (see Sizes), but its hold cells now take less than the 5,750 um2 planned for SRAM padding. Release 1.0's top (run TR7) had 3,108 hold cells of 50,752 um2, 9.18% of its cell area. Its placement step repaired hold against ideal clocks and put 1,221 cells on paths that had ample hold once the tree was built. Its repair after the tree kept a margin of 0.15 ns, which put a cell on every scan-data pin with 0.05 to 0.15 ns of slack. Release 1.1 repairs hold only once the tree is built, with a margin of 0.05 ns, and once more in ``func`` on the extracted wires of the routed top, as the run record Top hold cells recovered (TR8 to TR11, P7) describes.
+As built (``make hold-buffers``, the spare cells left out), a channel of run R13 has 234 hold cells of 3,821 um2, 1.86% of its 204,904 um2, and the top of run TR13 has 265 of 4,327 um2, 0.86% of its 501,217 um2. In release 1.1 the channel (R10) had 247 cells, 1.91%, and the top (TR10) 345, 1.11%. The top's estimate of 300,000 um2 of cells was low by about 40% (see Sizes), but its hold cells now take less than the 5,750 um2 planned for SRAM padding. Release 1.0's top (run TR7) had 3,108 hold cells of 50,752 um2, 9.18% of its cell area. Its placement step repaired hold against ideal clocks and put 1,221 cells on paths that had ample hold once the tree was built. Its repair after the tree kept a margin of 0.15 ns, which put a cell on every scan-data pin with 0.05 to 0.15 ns of slack. Release 1.1 repairs hold only once the tree is built, with a margin of 0.05 ns, and once more in ``func`` on the extracted wires of the routed top, as the run record Top hold cells recovered (TR8 to TR11, P7) describes.
 
 A two-port SRAM has 54 driven inputs (port A address and two enables, port B address, data and two enables), and a single-port SRAM has 44. The rest of the budget covers the ADC capture path into the FIFO, the long clk_core paths into the partitions and the shift paths between domains. The top's area is an estimate from the planned cell count.
 
@@ -584,7 +586,7 @@ The planned counts are those of synthesis without buffers and ties: 8,040 cells 
 Placed cells by kind
 ~~~~~~~~~~~~~~~~~~~~
 
-``make cell-kinds`` puts every placed cell of a level's routed database in one kind: a cell whose name the synthesized netlist holds is logic from synthesis (kept, resized, or swapped for its scan twin), and every other cell is put in a kind by the name that the tool or script that added it gives. The totals equal the sign-off command's placed counts. Channel of run R9 (the release's R10 has the same layout) and top of run TR10, the top of release 1.1:
+``make cell-kinds`` puts every placed cell of a level's routed database in one kind: a cell whose name the synthesized netlist holds is logic from synthesis (kept, resized, or swapped for its scan twin), and every other cell is put in a kind by the name that the tool or script that added it gives. The totals equal the sign-off command's placed counts. Channel of run R13 and top of run TR13, the builds of release 1.2, with the spare cells as a kind of their own:
 
 .. list-table::
    :header-rows: 1
@@ -597,104 +599,253 @@ Placed cells by kind
      - top um2
      - planned
    * - logic from synthesis, cell kept
-     - 5,610
-     - 52,946
-     - 12,315
-     - 104,994
+     - 5,612
+     - 52,968
+     - 12,239
+     - 104,767
      - 8,040 and 17,054 in all, as synthesized
    * - logic from synthesis, resized
-     - 22
-     - 299
-     - 376
-     - 5,597
+     - 20
+     - 263
+     - 309
+     - 4,721
      -
    * - flops swapped for their scan twins
      - 1,893
-     - 120,219
+     - 120,222
      - 4,571
-     - 290,511
+     - 290,533
      - every flop
    * - hold cells
-     - 247
-     - 4,033
-     - 345
-     - 5,641
+     - 234
+     - 3,821
+     - 265
+     - 4,327
      - about 7,050 and 5,750 um2 of SRAM input padding (Hold-buffer budget)
    * - clock tree, tree builder
-     - 315
-     - 7,054
-     - 1,479
-     - 32,314
+     - 313
+     - 7,002
+     - 1,441
+     - 31,645
      -
    * - clock tree, the project's scripts
-     - 126
-     - 2,972
-     - 165
-     - 3,749
+     - 125
+     - 2,948
+     - 181
+     - 3,981
      -
    * - port buffers
      - 186
      - 1,372
      - 545
-     - 4,135
+     - 4,095
      - one at each switching port, which sign-off asks for
    * - SRAM strip buffers
-     - 223
-     - 3,304
+     - 221
+     - 3,253
      -
      -
      -
    * - repair: fanout over 8
      - 1,358
-     - 9,994
-     - 3,815
-     - 29,163
+     - 10,025
+     - 3,852
+     - 29,034
      -
    * - repair: long wires, slew and capacitance
-     - 59
-     - 873
-     - 1,129
-     - 24,747
+     - 61
+     - 889
+     - 1,174
+     - 24,641
      -
    * - repair: timing buffers
-     - 24
-     - 283
-     - 95
-     - 1,617
+     - 22
+     - 261
+     - 94
+     - 1,584
      -
    * - antenna diodes
-     - 51
-     - 278
-     - 109
-     - 593
+     - 80
+     - 435
+     - 123
+     - 670
      -
    * - tie cells
-     - 1,039
-     - 7,541
-     - 661
-     - 4,797
-     -
+     - 199
+     - 1,444
+     - 168
+     - 1,219
+     - shared, at most 8 pins a tie (ECO readiness)
+   * - spare cells
+     - 168
+     - 2,322
+     - 336
+     - 4,645
+     - 8 and 16 clusters of 21 (ECO readiness)
    * - placed standard cells
-     - 11,153
-     - 211,167
-     - 25,605
-     - 507,858
+     - 10,492
+     - 207,226
+     - 25,298
+     - 505,862
      - about 10,000 and 22,000 after repair (runs P5, P4)
 
-The top places 36% more cells than it synthesizes (18,829, macros aside). Most of the growth is in the fanout repair, the clock trees and the long-wire repair, and each kind was compared with what its function needs:
+The top places 35% more cells than it synthesizes (18,692 in TR13, macros aside, the 16 revision tie cells among them). Most of the growth is in the fanout repair, the clock trees and the long-wire repair, and each kind was compared with what its function needs:
 
-- Fanout repair (3,815 cells) is set by the kit's fanout limit of 8, which the sign-off command applies to every net. A trace of release 1.0's databases (TR7, whose routed top holds the same 3,815 fanout buffers as TR10) found two nets that take 1,568 of them: ``scan_en`` behind its port buffer (801 buffers for 4,616 scan-enable pins) and the synchronized core reset (767 buffers for 4,396 reset pins). Trees of fanout 8 need at least 659 and 627 buffers for them. The rest are the row arbiter's write enables (about 30 buffers for each 81-bit word) and the corner turn's selects. Run P7 built both nets as planned trees of fanout 8 before the placement's repair. The trees took 280 fewer buffers but 661 um2 more area, because each tree buffer is at least a ``buf_2`` where the repair uses ``buf_1``, so release 1.1 keeps the repair's buffers (run record Top hold cells recovered (TR8 to TR11, P7), section Planned buffer trees for scan_en and the core reset).
-- The clock trees (1,644 cells) and the long-wire repair (1,129 cells) follow from the 3,600 um die: the trunk and H, and the wires from the south-edge ports and the SRAMs to the four partitions along the north edge. The long-wire buffers are 4.9% of the cell area.
-- Hold cells (345 of 5,641 um2) are 1.11% of the top's cell area (``make hold-buffers``), against 3,108 cells and 9.18% in release 1.0 (TR7). Release 1.1 no longer repairs hold at placement, before the clocks are known, and keeps a margin of 0.05 ns in place of 0.15 ns (see Hold-buffer budget).
+- Fanout repair (3,852 cells in TR13, 3,815 in TR10) is set by the kit's fanout limit of 8, which the sign-off command applies to every net. A trace of release 1.0's databases (TR7, whose routed top holds the same 3,815 fanout buffers as TR10) found two nets that take 1,568 of them: ``scan_en`` behind its port buffer (801 buffers for 4,616 scan-enable pins) and the synchronized core reset (767 buffers for 4,396 reset pins). Trees of fanout 8 need at least 659 and 627 buffers for them. The rest are the row arbiter's write enables (about 30 buffers for each 81-bit word) and the corner turn's selects. Run P7 built both nets as planned trees of fanout 8 before the placement's repair. The trees took 280 fewer buffers but 661 um2 more area, because each tree buffer is at least a ``buf_2`` where the repair uses ``buf_1``, so release 1.1 keeps the repair's buffers (run record Top hold cells recovered (TR8 to TR11, P7), section Planned buffer trees for scan_en and the core reset).
+- The clock trees (1,622 cells) and the long-wire repair (1,174 cells) follow from the 3,600 um die: the trunk and H, and the wires from the south-edge ports and the SRAMs to the four partitions along the north edge. The long-wire buffers are 4.9% of the cell area.
+- Hold cells (265 of 4,327 um2) are 0.86% of the top's cell area without the spares (``make hold-buffers``), against 345 cells and 1.11% in release 1.1 (TR10) and 3,108 cells and 9.18% in release 1.0 (TR7). Release 1.1 no longer repairs hold at placement, before the clocks are known, and keeps a margin of 0.05 ns in place of 0.15 ns (see Hold-buffer budget).
 - The scan swap adds no cell, and the 4,571 scan flops take 57% of the top's cell area.
 
-The first estimate of 15,000 top cells was made from the logic alone, without the fanout limit, hold repair and clock trees, which together add about 5,800 cells in TR10.
+The first estimate of 15,000 top cells was made from the logic alone, without the fanout limit, hold repair and clock trees, which together add about 5,800 cells in TR13.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen. The last changes were the two channel changes that the first full sign-off run asked for, each given with its report line above: ``FIFO_DEPTH`` 16 with a one-hot read select, and the registered rounding in the readout. From here on, a change of function or timing is made as an ECO, with the RTL and its tests patched from ``eco/`` on a copy, so that the frozen design still rebuilds.
 
+Release 1.2 changes ``top_csr`` once more, for the revision field of ``BLOCK_ID`` (see ECO readiness). The change is made in the RTL and not as an ECO, because an ECO can add no cell and the field needs two tie cells a bit in the base layers, which release 1.2 redoes for the spares anyway. ``BLOCK_ID`` still reads 0x5ACC0001, and the locked testbench passes unchanged.
+
 One assertion has been added to ``chan_readout`` since, for the two-cycle path from the readout's row settings (see Readout). It changes no logic, and synthesis still gives 8,040 cells.
 
 The top's worst path in that run, from the corner turn's skid to the SRAM write data (-2.141 ns), is left to the layout. It has five logic levels, and the report shows it lost to weak buffers on long wires. A register in front of each corner-turn SRAM would add 75 to 172 flops to the top's clk_core chains, which already hold 497 to 499 of the 500 flops allowed on each of the nine chains that the scan ports give them.
+
+ECO readiness
+-------------
+
+Release 1.2 prepares the base layers for changes after the base masks are made. Both levels carry clusters of spare cells, bits 7:0 of ``BLOCK_ID`` are a revision field that a change of Metal1 and above can set, and a scripted metal-only ECO flow has been run on the routed top. A metal-only change connects existing cells in a new way. It adds, moves and removes no cell, so every layer up to and including Cont stays as it is, and only the metals and vias are drawn again.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in clusters of 21 cells, each cluster the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 12 12 24
+
+   * - kind
+     - cell
+     - a cluster
+     - um2 each
+     - used for
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 5.44
+     - polarity, a small driver
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 7.26
+     - a missed qualifier or enable
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 9.07
+     - an and-or term in one cell
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+     - a bypass or a changed default
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.52
+     - a polarity or parity fix
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+     - slew on a rerouted net
+   * - delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.33
+     - a hold fix
+   * - reset flop with scan
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 63.50
+     - an added register or pipeline stage
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     - 5.44
+     - an antenna on a rerouted net
+   * - tie-low, tie-high
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - 7.26
+     - the spares' own tied inputs, and constants for a change
+   * - cluster
+     -
+     - 21
+     - 290.3
+     -
+
+The kit's fanout limit of 8 holds for tie nets too, which the sign-off command checks on every net. A cluster has 31 tied inputs (23 gate inputs, and D, SCD, SCE and CLK of both flops) and two ``RESET_B`` pins, so it needs four tie-low cells and one tie-high cell.
+
+The clusters are spread so that every placed cell has each kind near it. ``flow/scripts/spare_cells.tcl`` finds the free row area of the level (rows outside the macros and their keep-outs, blockages, fixed cells and a clearance round every pin) and places the clusters at the points that keep the farthest free row as close as possible to one of them. Each cluster is 19.20 by 15.12 um, four rows high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 16 42
+
+   * - level
+     - clusters
+     - cells, um2
+     - share of the cell area
+     - where, and the farthest distance to each kind
+   * - channel
+     - 8
+     - 168, 2,322
+     - about 1.1%
+     - two in each of the south band, the two lane bands and the north band, one at the west end and one in the middle. The west strip is a soft blockage and gets none. Every placed cell lies within 370 um of each kind.
+   * - top
+     - 16
+     - 336, 4,645
+     - about 0.9%
+     - eleven along the upper half of the top strip and five along its lower half west of the corner-turn SRAMs. Every cell of the strip lies within 360 um of each kind. The 128 ADC port buffers in the band above the partitions lie up to 1,600 um away, because that band and the channels between the partitions hold no free rows.
+
+Distances are Manhattan, between cell centres, and the share is of the level's standard-cell area with the spares. About 1% of the cell area is the usual allowance for spares.
+
+How they go in and stay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/spare_cells.tcl`` inserts the clusters right after global placement, once the scan chains are stitched and the port and strip buffers are in. Each cluster goes on free row sites at its planned place and is placed FIXED, so detailed placement and every later step moves the other cells around it. Every instance name starts with ``spare_`` (``spare_c03_nand2_1`` is the second NAND2 of cluster 3), and the tie nets are ``spare_c03_low_0`` and so on. Inputs are tied and outputs left open, and the diodes have no net. The gates and ties are dont_touch, so timing repair, sizing and buffering leave them alone. The flops are not, because a dont_touch flop stops the tree builder (ODB-0370). Their clock pins are tied low, so the tree builder does not see them, and no path starts or ends at a spare, so timing repair finds nothing to do there. Spares never join a scan chain, since they are inserted after the stitch. Fill goes around them, and ``global_connect`` puts them on the supply rails like any other cell. Spare flops take no clock until an ECO connects one.
+
+The project's own checks know the spares by their prefix (see Mbabane-SACC verification). The placement checks set aside spare flops, which are on no chain and whose clock pin is tied, as ``check_setup -no_clock`` reports. ``make hold-buffers`` and ``make hold-breakdown`` count no spare delay cell or buffer as a hold cell, and take the hold-cell share of the cell area without the spares, so that the share compares with release 1.1. ``make cell-kinds`` lists the spares as a kind of their own, ``make scan-shift`` expects them off the chains, and ``make utilization`` counts them as placed cells and prints their area on a line of its own. ``make spare-cells`` reports count and area by kind, the share of the cell area, the unused spares of each kind and the farthest distance from any placed cell to the nearest unused spare of each kind, and fails where a distance is over the figure above or a cluster lacks a kind.
+
+Clock and reset for a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder fills its leaves to 8 sinks (``CTS_CLUSTER_SIZE``), and the repair builds the core reset's buffer tree to the same fanout limit. An ECO that clocks a spare flop from the nearest leaf therefore often makes that leaf's fanout 9, and sign-off's ``electrical`` check fails. ``make spare-cells`` lists, for each cluster of a database with a clock tree, the nearest clk_core leaf buffer and the nearest core-reset buffer that drive fewer than 8 pins, with their distance. An ECO takes a spare flop's clock and reset from those.
+
+Release 1.2's channel (run R13) has 41 of its 188 ungated clk_core leaf buffers and 98 of its 219 core-reset buffers with a free load. The nearest free reset buffer is 16 to 85 um from a cluster, and the nearest free leaf 13 to 84 um for six of the eight clusters and 279 and 401 um for the two others (c03 and c00), whose own band's leaves are full. The connection costs skew in two ways: the new wire delays the spare flop's clock, and its load delays the leaf's other sinks. From the kit's clock-wire figures (2.49 ohm and 0.145 fF a um) and a leaf driver of about 0.4 kOhm, 100 um of wire adds about 6 ps to the flop and 6 ps to the leaf's other sinks, and 400 um adds about 30 and 25 ps (estimates, before derate). Both are small against the 0.27 ns left of the partition's 0.5 ns skew limit. Where a spare flop is far from a free leaf, the ECO can take the clock through the cluster's spare buffer placed beside the leaf, at the cost of the buffer's delay in the flop's insertion. The top's figures are in its run record (Spare cells at both levels).
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 31:8 of ``BLOCK_ID`` are fixed logic (0x5ACC00), and bits 7:0 hold the revision, 0x01 in this release. In ``top_csr`` each revision bit has a tie-high cell and a tie-low cell of its own (``u_csr/g_revision[N].u_high`` and ``.u_low``), and the bit is wired to one of them. The RTL instantiates the kit's tie cells by name with a keep attribute, so synthesis keeps both cells and does not fold the constant into the register read multiplexer. ``flow/scripts/top_revision.tcl`` marks the 16 cells and their nets dont_touch ahead of the floorplan step, whose dead-logic removal would otherwise delete the unused cell of each pair and whose tie repair would replace the used one. After global placement it places each pair beside the gate that reads its bit. A revision change then moves one short wire per bit from one tie cell to the other, on Metal1 and Metal2.
+
+This is a change to the frozen RTL (see RTL freeze). The design's file list is fixed, so the tie cells stand in ``top_csr.sv`` rather than behind a wrapper of their own. ``BLOCK_ID`` still reads 0x5ACC0001, and the locked testbench passes unchanged.
+
+Area budget
+~~~~~~~~~~~
+
+The channel's utilization, with the spares counted as placed cells, must stay at the specification's 52% (at most 52.4%, as the project rounds it; release 1.1 read 52.1%). Eight clusters alone took the routed channel to 52.7% (run SP1), so they are paid for at two causes, each with its run:
+
+- **Shared tie cells.** The floorplan step's tie repair gives every tied pin a tie cell of its own: 1,039 in release 1.1's channel (7,541 um2), of which 1,024 tie off the SRAMs' BIST, byte-mask and port A data pins. After global placement, ``flow/scripts/share_ties.tcl`` lets up to 8 loads within 30 um of each other share one tie cell (8 is the kit's fanout limit), and never across an SRAM. The channel keeps 199 tie cells of 1,444 um2 and the top 169 of 669 (run TS1).
+- **Hold margin at global route.** The channel repaired hold at global route with 0.1 ns of margin, twice the tree's, although the routing session repairs hold once more on the extracted wires. With the tree's 0.05 ns the channel has 234 hold cells in place of 250 (runs R12 and R13), and the routing session's repair still ends at +0.054 ns of fast hold on the extracted wires.
+
+Release 1.2's channel (run R13) has 207,226 um2 of cells, spares included, which is 51.2%. Its 234 hold cells take 1.86% of the cell area without the spares, below release 1.1's 1.91%. The top's cell area and power may grow by the spares' own area (4,645 um2) and leakage (3.4 nW a cluster at the typical corner), and by no more. Its sign-off goals therefore stay at release 1.1's 507,858 um2 plus 4,645 um2, and at 131.5 mW.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO starts from the level's routed database of the build and runs as ``make eco-top ECO=NAME`` (or ``make eco-channel``). Its change list, ``eco/NAME/sacc_top.tcl``, is a short Tcl file of ``eco_connect``, ``eco_disconnect`` and ``eco_create_net`` calls that rewire pins of cells already placed, most often spares. ``flow/scripts/eco_route.tcl`` removes the wires of every net that the list touches, gives those nets new guides by an incremental global route and routes them again, and nothing else: no cell is placed, legalized, sized or repaired, and no diode or fill is added. The result is the flow variant ``eco_NAME`` beside the base results, with its own final database, SPEF and GDS. ``flow/scripts/eco_check.tcl`` stops the ECO before its GDS on any cell added, removed, resized or moved, on any router violation, on an unrouted net and on any antenna finding. An antenna on a rerouted net is mended in the change list, by another route or by connecting a spare diode.
+
+A detailed route in a new session on a routed database failed twice in this project (the run records Build of the frozen RTL and Top hold cells recovered). The cause was the clock nets' non-default rules. The first session routes their pin access under the default rule and writes those wires as tapered, and a new session reads them back without the taper, so it counts violations that the layout does not have and mends them by moving clock wires. The ECO route therefore holds each rule's spacing at the layer's own and keeps the wires of the rule nets that the list leaves alone. The SRAMs' signal pins lie on a 0.51 um pitch against the 0.48 um tracks, so no placement puts them on track, and the ECO route reads their jogs back cleanly. The macros keep their places (run record Metal-only ECO flow and the null ECO).
+
+An ECO is signed off by the level's own configuration with two variables, ``-D eco=NAME -D flow_variant=eco_NAME``. The first includes ``signoff/LEVEL.eco_NAME.toml`` with its ``[frozen]`` table, whose start is the build's routed database and which keeps at least the base layers, the placement, the pins and their order and the outline. The second points the configuration at the ECO's layout. A functional change also patches the RTL, and its testbench where the change is visible, in ``eco/NAME/`` on a copy of the repository, synthesizes the patched RTL and maps the changed cones onto spares by hand in the change list. The ``rtl`` check then proves the patched layout against the patched RTL, and ``equiv`` against the patched synthesis.
