@@ -19,16 +19,16 @@ sacc_channel,wire_length_um,822407
 sacc_top,bench_channel_samples_per_cycle,2
 sacc_top,bench_cycles,99842
 sacc_top,bench_spectrum_cycles,16
-sacc_top,cell_area_um2,507858
+sacc_top,cell_area_um2,505862
 sacc_top,core_area_um2,6.36817e+06
 sacc_top,die_area_um2,6.48e+06
 sacc_top,excepted_endpoints,206
 sacc_top,exceptions,12
-sacc_top,hold_slack_ns,0.028533
+sacc_top,hold_slack_ns,0.000263
 sacc_top,max_delays_ns,8.695
 sacc_top,period_ns,8.695
-sacc_top,power_mw,131.519
-sacc_top,setup_slack_ns,0.533376
-sacc_top,synth_cells,18829
+sacc_top,power_mw,131.568
+sacc_top,setup_slack_ns,0.64229
+sacc_top,synth_cells,18684
 sacc_top,timed_endpoints,24111
-sacc_top,wire_length_um,2.59168e+06
+sacc_top,wire_length_um,2.57917e+06
