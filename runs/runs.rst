@@ -530,5 +530,101 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 507,858 (26.3% of the top's core)
      - Release 1.1
+   * - SP1
+     - sacc_channel
+     - 665e311 with the spare-cell script, in a copy
+     - detailed route, GDS; the top to global route
+     -
+     - +0.058 (tree)
+     -
+     - +0.053 fast (tree)
+     - 0
+     - 0 (router)
+     - 213,573 (52.7%)
+     - Spare cells at both levels
+   * - TS1
+     - sacc_channel
+     - 665e311 with the shared ties, in a copy
+     - global route; the top placed
+     -
+     - +0.346 (global route)
+     -
+     - +0.051 fast (tree)
+     - 0
+     -
+     - ties 1,039 to 199; 50.5% at global route
+     - Spare cells at both levels
+   * - R12
+     - sacc_channel
+     - c0fa2eb
+     - detailed route, GDS; hold cells 250, 1.99% without the spares
+     - 10,501
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - 207,449 (51.2%)
+     - Spare cells at both levels
+   * - R13
+     - sacc_channel
+     - 50655d4
+     - detailed route, GDS, sign-off PASS (29 checks), recorded
+     - 10,492
+     - +0.177 (sign-off)
+     - 0
+     - +0.065 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 207,226 (51.2%)
+     - Spare cells at both levels
+   * - TR13
+     - sacc_top
+     - 50655d4, R13's views
+     - detailed route, GDS, sign-off FAIL on the power goal alone (29 checks passed, 131.57 mW), recorded
+     - 25,298
+     - +0.642 (sign-off)
+     - 0
+     - +0.0003 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 505,862 (26.1% of the top's core)
+     - Spare cells at both levels
+   * - E2
+     - sacc_channel
+     - ECO flow in a copy, on release 1.1's R11
+     - null ECO, sign-off PASS (31 checks, frozen among them)
+     - 11,153
+     -
+     -
+     -
+     -
+     - 0 (sign-off)
+     - 211,167
+     - Metal-only ECO flow and the null ECO
+   * - TE1
+     - sacc_top
+     - ECO flow in a copy, on release 1.1's TR12
+     - null ECO, sign-off PASS (32 checks, frozen among them)
+     - 25,605
+     - +0.533 (sign-off)
+     - 0
+     - +0.029 fast (sign-off)
+     -
+     - 0 (sign-off)
+     - 507,858
+     - Metal-only ECO flow and the null ECO
+   * - E3
+     - sacc_channel
+     - b53d0b5, on R13
+     - null ECO, sign-off PASS (31 checks, frozen among them)
+     - 10,492
+     - +0.177 (sign-off)
+     - 0
+     - +0.065 fast (sign-off)
+     -
+     - 0 (sign-off)
+     - 207,226
+     - Metal-only ECO flow and the null ECO
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
