@@ -626,5 +626,17 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 207,226
      - Metal-only ECO flow and the null ECO
+   * - TE2
+     - sacc_top
+     - b53d0b5, on TR13
+     - null ECO, sign-off FAIL on TR13's power goal alone (31 checks passed, frozen among them)
+     - 25,298
+     - +0.642 (sign-off)
+     - 0
+     - +0.0003 fast (sign-off)
+     -
+     - 0 (sign-off)
+     - 505,862
+     - Metal-only ECO flow and the null ECO
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
