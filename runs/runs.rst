@@ -638,5 +638,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 505,862
      - Metal-only ECO flow and the null ECO
+   * - R14
+     - sacc_channel
+     - 69856cd, release build
+     - detailed route, GDS, sign-off PASS with ``--release`` (30 checks, record 19 of 19); DEF the same as R13's
+     - 10,492
+     - +0.177 (sign-off)
+     - 0
+     - +0.065 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 207,226 (51.2%)
+     - Release 1.2
+   * - TR14
+     - sacc_top
+     - 69856cd, release build, R14's views
+     - detailed route, GDS, sign-off FAIL with ``--release`` on the power goal alone (30 checks passed, record 18 of 18 against release 1.1's); DEF the same as TR13's
+     - 25,298
+     - +0.642 (sign-off)
+     - 0
+     - +0.0003 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 505,862 (26.1% of the top's core)
+     - Release 1.2
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
