@@ -75,7 +75,18 @@ TR13 built the top on R13's views with 16 clusters and the shared ties. Its tie 
    power_mw: 131.57 (at most 131.5)
    SIGNOFF FAIL sacc_top (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, faults, record
 
-The goal holds the top's power at typical to release 1.1's 131.5 mW (TR10 read 131.519) plus the spares' leakage, 55 nW at 3.4 nW a cluster. TR13 reads 131.568 mW, 0.049 mW (0.04%) over TR10. The spares do not switch, since every input is tied and the flops take no clock. The channels' power fell from 19.722 to 19.709 mW each, so the rise is in the top's own cells, among which the fanout repair (3,852 cells against 3,815) and the long-wire repair (1,174 against 1,129) grew with the new placement. Its parts could not be compared with TR10's, whose sign-off report is not kept. A run of the power check alone on a rebuild of release 1.1's top gave 52.6 mW, because without the channel's own sign-off report it counts the partitions by their Liberty alone, so it is no comparison. No fix was tried, and the miss is open in the README.
+The goal holds the top's power at typical to release 1.1's 131.5 mW (TR10 read 131.519) plus the spares' leakage, 55 nW at 3.4 nW a cluster. TR13 reads 131.568 mW, 0.049 mW (0.04%) over TR10. The spares do not switch, since every input is tied and the flops take no clock. The channels' power fell from 19.722 to 19.709 mW each, so the rise is in the top's own cells, among which the fanout repair (3,852 cells against 3,815) and the long-wire repair (1,174 against 1,129) grew with the new placement. TR10's sign-off report is not kept, so the power check alone was run on a rebuild of release 1.1's top (``signoff run signoff/sacc_top.toml --only power``). Without the channel's full sign-off report it counts the partitions by their Liberty alone (52.63 mW in all), but its parts for the top's own cells compare with TR13's:
+
+=========================  ===================  ==============  ===========
+top's own cells, mW        release 1.1 rebuilt  TR13            change
+=========================  ===================  ==============  ===========
+clock network              12.230               12.338          +0.108
+sequential                 17.870               17.891          +0.021
+combinational              8.079                8.051           -0.028
+leakage                    0.066                0.066           0
+=========================  ===================  ==============  ===========
+
+So the rise is in the top's clock network, whose tree was built again around the new placement (1,441 cells from the tree builder and 181 from the project's scripts, against 1,479 and 165 in TR10). No fix was tried, and the miss is open in the README.
 
 Hold at the fast corner is +0.0003 ns, on a scan-data pin of the corner turn's reorder queue, against +0.029 ns in TR10. The top repairs hold with 0.05 ns of margin after the tree and with 0.04 ns on the extracted wires in func (Top hold cells recovered), and this path met both there. It passes sign-off with no margin left.
 
