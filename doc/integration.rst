@@ -95,7 +95,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.1 come from the release build of commit 0893241 (runs R11 and TR12, ``runs/release_1_1.rst``), and their manifests name that commit. Their checksums equal those of the views that ``make handoff`` built from runs R10 and TR10, from which the figures in these notes were measured, except for the GDS and SPEF files, which differ only in the dates that their headers carry.
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.2 come from the release build of commit 69856cd (runs R14 and TR14, ``runs/release_1_2.rst``), and their manifests, which name that commit, are kept in ``runs/handoff_1_2/`` so that a rebuild can be compared with them view by view. The LEF of each level is the same, byte for byte, as release 1.1's. Release 1.1's views came from the release build of commit 0893241 (runs R11 and TR12, ``runs/release_1_1.rst``). The figures elsewhere in these notes were measured on release 1.1 (runs R10 and TR10) unless they name a run of release 1.2. Release 1.2's own figures are in the README and in the run record Spare cells at both levels, and its pins are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +141,24 @@ Hand-off views
 The Liberty model is written from an SDC without the clock port's driving cell, so that the cell's delay is not counted into every arc a second time. It leaves out the clock uncertainty (0.26 ns for setup, 0.05 ns for hold), which the chip's own timing adds. The SRAM timing inside the views rests on the kit's SRAM Liberty.
 
 A ``shift`` model is needed because the clock muxes change the picture. In ``shift`` the ADC and cfg_clk registers are clocked from ``clk_core``, so the ``adcN_data`` and scan pins of the ADC-domain chains are timed against ``clk_core`` there, and ``adcN_clk`` has no arc. The functional model cannot show this. The channel's own views come in the same two modes, and the top's flow and its sign-off read the ``shift`` ones in shift.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.2 on, the base layers of both levels carry spare cells, so that a fix found after the base masks are made can be made in the metal layers alone. Each partition has 8 clusters and the top 16, every cluster the same 21 cells: two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer, a delay cell, two reset flops with scan, two antenna diodes, four tie-low cells and one tie-high cell. Their inputs are tied, their outputs open, and the diodes unconnected. All of them are named ``spare_cNN_KIND_N`` and are placed FIXED (Mbabane-SACC design plan, ECO readiness, for where the clusters stand and how far each kind is from the logic). ``make spare-cells LEVEL=...`` lists them by kind, how many are still unused, and for each cluster the nearest clock leaf and core-reset buffer with a free load.
+
+Bits 7:0 of ``BLOCK_ID`` are the revision, 0x01 in release 1.2. Each bit is wired to one of a tie-high and a tie-low cell of its own beside the register read logic, so a revision change moves one short wire a bit.
+
+A metal-only change is made and judged as follows:
+
+#. Patch the RTL and, where the change is visible, the testbench in ``eco/NAME/`` as unified diffs, which make applies to a copy of the repository. Synthesize the patched RTL, find the changed cones against the release's synthesis, and map them by hand onto unused spares near the logic that they join.
+#. Write the change list ``eco/NAME/sacc_top.tcl`` (or ``sacc_channel.tcl``) with ``eco_connect CELL PIN NET``, ``eco_disconnect CELL PIN`` and ``eco_create_net NET``. A spare flop takes its clock from a leaf buffer that drives fewer than 8 pins and its reset from a core-reset buffer that does, because the kit's fanout limit of 8 holds on every net. An antenna on a rerouted net is mended by a spare diode, never by a new one.
+#. Run ``make eco-top ECO=NAME``. It reroutes only the touched nets on the release's routed database and writes the flow variant ``eco_NAME``, and it stops on any cell added, removed, resized or moved, any router violation, any unrouted net and any antenna.
+#. Sign off with ``signoff run signoff/sacc_top.toml -D eco=NAME -D flow_variant=eco_NAME``, with a ``signoff/sacc_top.eco_NAME.toml`` that holds the ``[frozen]`` table against the release's routed database (at least ``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``). Only metal and via layers may then differ from the release, and the macro's LEF and pins stay the same.
+
+A change inside a partition is made on the channel in the same way (``make eco-channel``). The top then takes the channel's new GDS and timing views and is signed off again, with no change of its own layout. Note that one channel macro is placed four times, so a channel ECO changes all four.
+
+The flow was run with a null change on both levels of release 1.1 and release 1.2 (a tied input moved to another tie cell), and rehearsed on release 1.2's top with a revision change and a small register patch of one spare flop and four spare gates (run records Metal-only ECO flow and the null ECO, and ECO rehearsal). The rehearsal is not part of the block.
 
 Clocks and resets at the boundary
 ---------------------------------

@@ -1,39 +1,40 @@
 # Mbabane-SACC
 
-Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2, in a 3,600 by 1,800 um hard macro with the four 820 by 1,254 um partitions inside.
+Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2, in a 3,600 by 1,800 um hard macro with the four 820 by 1,254 um partitions inside. Both levels carry spare cells and a metal-programmable revision field, and the repository holds a metal-only ECO flow for changes after the base masks are made.
 
 <img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
 ## Targets and measured results
 
-Release 1.1 (see the last section) is the build of commit 0893241 by `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`, which built the channel (run R11) and the top around it (run TR12), ran the sign-off command on both with the release bars and ran the project's own checks (`runs/release_1_1.rst`). It changed only the top's layout: its channel is release 1.0's, and its top is run TR10, the build from which its figures were recorded (`runs/top_hold_recovery.rst`). Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
+Release 1.2 (see Release 1.2 below) is the build of commit 69856cd by `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/` (runs R14 and TR14, `runs/release_1_2.rst`), whose layouts are those of the flow builds R13 and TR13 from which the figures below were measured and recorded. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC. The top misses the project's own power goal by 0.07 mW, so its sign-off ends SIGNOFF FAIL and release 1.2 is not signed off (see Open, with reasons).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at each level, with the release bars | channel: SIGNOFF PASS with `--release`, 30 checks passed; top: SIGNOFF PASS with `--release`, 31 checks passed, against the figures recorded from TR10 | R11, TR12 |
-| outline | 1,028,280 um2 a partition, 6,480,000 um2 the block (the specification's goals) | 820 x 1,254 = 1,028,280 um2 and 3,600 x 1,800 = 6,480,000 um2 (sign-off goals, passed) | R10, TR10 |
-| clk_core period | 8.695 ns | setup slack channel +0.213 ns, top +0.533 ns (sign-off, func, slow); flat across the hierarchy +0.213 ns (`make flat-timing`) | R10, TR10 |
-| hold, both modes and corners | no violation | channel +0.069 ns, top +0.029 ns (sign-off, fast); flat +0.029 ns (fast) | R10, TR10 |
-| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 11,153 placed | R10 |
-| top cells | about 15,000 planned, 30,000 limit | 18,829 synthesized, 25,605 placed (by kind in the plan, Sizes) | TR10 |
-| top cell area | below release 1.0's 552,799 um2 (the project's goal) | 507,858 um2 (sign-off goal, passed) | TR10 |
-| top power, typical corner | at most release 1.0's 132.2 mW (the project's goal) | 131.5 mW (sign-off goal, passed) | TR10 |
-| utilization per partition | 52% | 52.1% (`make utilization`) | R10 |
-| channels between partitions | at most 30 um | 29.6 um | TR10 |
-| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end (`make scan-shift`) | R10, TR10 |
+| sign-off | SIGNOFF PASS at each level, with the release bars | channel: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, 29 checks passed and the goal `power_mw` failed (131.57 mW against 131.5) | R13, TR13 |
+| outline | 1,028,280 um2 a partition, 6,480,000 um2 the block (the specification's goals) | 820 x 1,254 = 1,028,280 um2 and 3,600 x 1,800 = 6,480,000 um2 (sign-off goals, passed) | R13, TR13 |
+| clk_core period | 8.695 ns | setup slack channel +0.177 ns, top +0.642 ns (sign-off, func, slow); flat across the hierarchy +0.177 ns (`make flat-timing`) | R13, TR13 |
+| hold, both modes and corners | no violation | channel +0.065 ns, top +0.0003 ns (sign-off, fast); flat +0.000 ns (fast), +0.047 ns (slow) | R13, TR13 |
+| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 10,492 placed, 168 of them spares | R13 |
+| top cells | about 15,000 planned, 30,000 limit | 18,684 synthesized, 25,298 placed, 336 of them spares (by kind in the plan, Sizes) | TR13 |
+| top cell area | release 1.1's 507,858 um2 plus the spares' 4,645 um2 (the project's goal) | 505,862 um2 with the spares (sign-off goal, passed) | TR13 |
+| top power, typical corner | release 1.1's 131.5 mW plus the spares' leakage of 55 nW (the project's goal) | 131.57 mW (sign-off goal, failed; release 1.1 read 131.52) | TR13 |
+| utilization per partition | 52% | 51.2% with the spares (`make utilization`) | R13 |
+| channels between partitions | at most 30 um | 29.6 um | TR13 |
+| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end, and no spare flop is on a chain (`make scan-shift`) | R13, TR13 |
 | channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench |
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench |
 | coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants |
-| clk_core insertion | 5.1 ns from the pin to any sink | at most 3.829 ns, flat through the partitions (slow, `make clock-tree`) | TR10 |
-| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.575 ns; in a partition 0.234 ns in func, 0.290 ns in shift (slow) | TR10 |
-| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.657 ns from the block's pin, skew 0.155 ns (slow) | TR10 |
-| hold buffers | at most 10% of cell area per level; the project's targets 1.91% in the channel and 6.0% at the top | channel 1.91%, top 1.11% (`make hold-buffers`) | R10, TR10 |
-| static IR drop | 1.5% per level | channel 0.044%, top 0.073% (sign-off ir) | R10, TR10 |
-| antennas | none | none at either level (sign-off antenna) | R10, TR10 |
-| DRC | none | none at either level, with the kit's main rules (sign-off drc) and with its extra rules too (`runs/drc_full_deck.rst`) | R10, TR10 |
-| LVS | clean | clean at both levels | R10, TR10 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR10 |
+| clk_core insertion | 5.1 ns from the pin to any sink | at most 3.827 ns, flat through the partitions (slow, `make clock-tree`) | TR13 |
+| clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.521 ns; in a partition 0.251 ns in func, 0.293 ns in shift (slow) | TR13 |
+| adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.647 ns from the block's pin, skew 0.157 ns (slow) | TR13 |
+| hold buffers | at most 10% of cell area per level; the project's targets 1.91% in the channel and 6.0% at the top | channel 1.86%, top 0.86%, spares left out (`make hold-buffers`) | R13, TR13 |
+| spare cells | about 1% of the cell area, each kind within the plan's distance of every placed cell | channel 168 cells, 2,322 um2, 1.12%, within 327 um (plan 370); top 336 cells, 4,645 um2, 0.92%, within 1,593 um (plan 1,600, set by the ADC port buffers; the strip within 360 um) (`make spare-cells`) | R13, TR13 |
+| static IR drop | 1.5% per level | channel 0.036%, top 0.100% (sign-off ir) | R13, TR13 |
+| antennas | none | none at either level (sign-off antenna) | R13, TR13 |
+| DRC | none | none at either level, with the kit's main rules (sign-off drc); the extra rules were not run on release 1.2 | R13, TR13 |
+| LVS | clean | clean at both levels | R13, TR13 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR13 |
 
 The clock figures are measured with the parasitics of each level's sign-off run at each corner, flat through the partitions' netlists at the top (`runs/clock_figures.rst`). Until run TR5 the project's clock check had timed its databases without wire parasitics, and its figures (0.622 ns of block-wide skew) were too low; measured again, TR5 had 1.088 ns, and the top's clock balance was changed to meet 0.8 ns.
 
@@ -72,11 +73,48 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 | `model/` | the Python reference model |
 | `tests/` | model cases (`tests/cases/`, with their generator), the model test and the own checks' bad cases |
 | `constraints/` | SDC for `func` and `shift` at both levels |
-| `flow/` | flow configuration and the floorplan, pin, macro, power-grid, clock and scan scripts |
+| `flow/` | flow configuration and the floorplan, pin, macro, power-grid, clock, scan, spare-cell and ECO scripts |
+| `eco/` | ECO change lists and patches, one folder an ECO (`null`, `rehearsal`) |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes, verification and the design review |
 | `runs/` | the run table, run records, recorded figures and layout pictures |
+
+## Release 1.2
+
+Release 1.2 prepares the base layers for changes after the base masks are made, and changes no function (the locked testbench passes unchanged, and `tb/pending` keeps its one row). Its flow was built and recorded as runs R13 and TR13, and `make signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 69856cd built the same layouts byte for byte (runs R14 and TR14, `runs/release_1_2.rst`). There every step passed but the top's sign-off, which passed 30 checks and missed the project's power goal (131.57 mW against 131.5), so release 1.2 is not signed off. The LEF of each level is byte for byte release 1.1's, so chip integration sees the same macro.
+
+- Spare cells at both levels: 8 clusters of 21 cells in each partition and 16 at the top (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, a buffer, a delay cell, two reset flops with scan, two antenna diodes and their tie cells), inserted FIXED after global placement and known to every own check by the prefix `spare_` (the plan, ECO readiness; `runs/spare_cells.rst`).
+- Bits 7:0 of `BLOCK_ID` are a revision field that a change of Metal1 and above can set: each bit has a tie-high and a tie-low cell of its own beside its reader. `BLOCK_ID` still reads 0x5ACC0001.
+- Nearby tied pins share one tie cell (1,039 to 199 in the channel), and the channel's global route repairs hold with the tree's margin, which together pay for the channel's spares.
+- A metal-only ECO flow (`make eco-top ECO=NAME`, `make eco-channel`), with a sign-off variant that holds the base layers by a `[frozen]` table. A null ECO (a tied input moved from one tie cell to another) passed the `[frozen]` check and every layout check on both levels of release 1.1 and of release 1.2; the sign-off of release 1.2's top ECO fails only on the base layout's power goal (`runs/eco_null.rst`). A rehearsal on release 1.2's top set the revision to 2 (`BLOCK_ID` 0x5ACC0002) and added a status bit (SEQ_CONTROL bit 3) from one spare flop and spare gates, in metal alone, in a patched copy of the repository: 0 cells added, removed, resized or moved, 19 nets rerouted; `[frozen]`, the patched testbench, gate-level simulation, `rtl`, `equiv`, timing, electrical, DRC, LVS, antennas and IR passed, and its sign-off ended FAIL on the base's power goal and on `levels`, whose channel report predates the copy's patched `top_csr.sv` (`runs/eco_rehearsal.rst`). The rehearsal is not part of the block.
+
+| block | release 1.1 (0893241; R11, TR12) | release 1.2 (R13, TR13) |
+|---|---|---|
+| spare cells | none | channel 168 (2,322 um2, 1.12%), top 336 (4,645 um2, 0.92%) |
+| revision field | none, `BLOCK_ID` folded into the read logic | bits 7:0 from a tie pair a bit, 0x01 |
+| channel tie cells | 1,039, 7,541 um2 | 199, 1,444 um2 |
+| channel cell area, utilization | 211,167 um2, 52.1% | 207,226 um2, 51.2% with the spares |
+| channel hold cells | 247, 1.91% | 234, 1.86% (spares left out) |
+| top cell area | 507,858 um2 | 505,862 um2 with the spares |
+| top hold cells | 345, 1.11% | 265, 0.86% (spares left out) |
+| top power, typical corner | 131.52 mW | 131.57 mW (goal 131.5, missed) |
+| setup slack, func, slow | channel +0.213 ns, top +0.533 ns | channel +0.177 ns, top +0.642 ns |
+| hold slack, fast | channel +0.069 ns, top +0.029 ns | channel +0.065 ns, top +0.0003 ns |
+| clk_core skew, block-wide, slow | 0.575 ns | 0.521 ns |
+| static IR drop | channel 0.044%, top 0.073% | channel 0.036%, top 0.100% |
+| sign-off | both levels SIGNOFF PASS | channel SIGNOFF PASS; top SIGNOFF FAIL on the power goal alone |
+
+Open, with reasons:
+
+- The top's power at the typical corner is 131.57 mW against the project's goal of release 1.1's 131.5 mW plus the spares' leakage (55 nW), so the top's sign-off ends SIGNOFF FAIL and release 1.2 is not signed off. It is 0.049 mW (0.04%) over release 1.1's 131.519 mW. The spares do not switch and the channels' power fell slightly. A comparison with a rebuild of release 1.1 puts the rise in the top's clock network (+0.108 mW), whose tree was built again around the new placement. No fix was tried (`runs/spare_cells.rst`).
+- The top's hold slack at the fast corner is +0.0003 ns (a scan-data pin of the corner turn's reorder queue), against +0.029 ns in release 1.1. It passes with no margin.
+- The 128 ADC port buffers in the band above the partitions are up to 1,593 um from a spare, because that band and the channels between the partitions hold no free row. Every other cell of the top is within 360 um of each kind.
+- Two channel clusters have no clock leaf with a free load nearer than 279 and 401 um. A spare flop there costs up to about 30 ps of skew (estimate), or goes through the cluster's spare buffer.
+- The ECO route reads the top's 0.4 um trunk wires at the layer's width, so an ECO net routed beside the trunk is proven clean only by the sign-off command's DRC. The channel's earlier DRT-1010 could not be reproduced, since its database was not kept.
+- The kit's extra DRC rules and its density rules were not run on release 1.2's layouts.
+- `make test-eco-check` needs a routed channel, so it runs in `make signoff` from commit b53d0b5 on, not in `make ci`.
+- Carried from release 1.1: shift hold is not repaired on extracted wires, the flow's own `make lvs` is not used (it fails as installed), the stage digests hold absolute paths, and the hand-off Liberty carries no derate.
 
 ## Release 1.1
 
