@@ -662,5 +662,17 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 505,862 (26.1% of the top's core)
      - Release 1.2
+   * - ER1
+     - sacc_top
+     - 17563b1 with the rehearsal's files uncommitted, on TR13, in a patched copy
+     - rehearsal ECO (revision 2, SEQ_CONTROL bit 3 from 1 spare flop and 4 spare gates); sign-off FAIL on ``levels`` and the base's power goal, 29 checks passed, ``[frozen]`` among them
+     - 25,298
+     - +0.647 (sign-off)
+     - 0
+     - +0.0003 fast (sign-off)
+     -
+     - 0 (sign-off)
+     - 505,862
+     - ECO rehearsal
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
