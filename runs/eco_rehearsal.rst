@@ -216,7 +216,7 @@ The sign-off of the rehearsal:
      - ``power_mw: 131.58 (at most 131.5)``
    * - lock
      - N/A
-     - ``there is no ../shared/lock, so nothing was compared``
+     - no lock folder beside the copy, so nothing was compared
 
 There is no lock beside the copy, since its testbench and RTL are patched, and the sign-off command reports that as not applicable rather than as a failure. The checkout itself, at the same commit, passed its lock check in the same target:
 
