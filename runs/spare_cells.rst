@@ -90,7 +90,7 @@ So the rise is in the top's clock network, whose tree was built again around the
 
 Hold at the fast corner is +0.0003 ns, on a scan-data pin of the corner turn's reorder queue, against +0.029 ns in TR10. The top repairs hold with 0.05 ns of margin after the tree and with 0.04 ns on the extracted wires in func (Top hold cells recovered), and this path met both there. It passes sign-off with no margin left.
 
-``make spare-cells`` on TR13 lists, for each cluster, a clock leaf with a free load 35 to 339 um away and a core-reset buffer with a free load 19 to 372 um away. Every cell of the strip lies within 360 um of each kind of spare, and the 128 ADC port buffers above the partitions within 1,593 um. The placed pictures show the clusters in navy (``runs/images/sacc_channel_placed.png``, ``runs/images/sacc_top_placed.png``).
+``make spare-cells`` on TR13 lists, for each cluster, a clock leaf with a free load 35 to 339 um away and a core-reset buffer with a free load 19 to 372 um away. Every cell of the strip (24,711 of the 24,839 placed cells below the partitions, spares aside) lies within 352 um of each kind of spare but the diodes, which a short query of TR13's final database measured (between cell centres, Manhattan), and the 128 ADC port buffers above the partitions within 1,593 um. The placed pictures show the clusters in navy (``runs/images/sacc_channel_placed.png``, ``runs/images/sacc_top_placed.png``).
 
 Before and after
 ----------------
