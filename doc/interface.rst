@@ -125,7 +125,7 @@ Tiles (``tile_*``)
 Spectra (``spec_*``)
    Each tile leaves as 32 spectra, one for each of its positions in rising order. A spectrum is 16 beats; beat j holds steps 4j to 4j+3 of position ``spec_pos``, step 4j in bits 15:0, and ``spec_step`` is 4j. ``spec_chan`` is the tile's ``tile_chan``, and ``spec_pos`` is 32 times the tile's ``tile_pos[9:5]`` plus the position within the tile. ``spec_last`` marks the 16th beat. The 16 beats of a spectrum are consecutive: with ``spec_ready`` held high, ``spec_valid`` does not fall inside a spectrum. With tiles arriving back to back and ``spec_ready`` high, the stream carries one beat each cycle across tile boundaries, so a run of four or more tiles takes at most 16.0 cycles a spectrum from the first spectrum beat to the last.
 
-   The corner turn holds two tiles. ``tile_ready`` is low only while the next tile would overwrite a tile that is still being read out, and while ``core_rst_n`` holds the core in reset.
+   The corner turn holds two tiles. ``tile_ready`` is low only while the next tile would overwrite a tile that is still being read out, and while ``core_rst_n`` holds the core in reset. It rises at most 3 cycles after ``core_rst_n`` rises, and no later than the cycle after the last spectrum beat of the tile that the next tile would overwrite.
 
 Register port
 -------------
@@ -134,7 +134,7 @@ The register port is a four-phase handshake in the cfg_clk domain. The processor
 
 An access takes about 2 cfg_clk cycles to reach the core, 2 clk_core cycles there (4 for a channel register), and 2 cfg_clk cycles back. The first cycle after ``reg_ack`` has fallen may already carry the next request.
 
-Addresses are word addresses. ``reg_addr[15:12] = 0`` selects the top registers, and ``reg_addr[15:12] = 1`` with ``reg_addr[11:8] = N`` (0 to 3) selects channel N. Within either space ``reg_addr[7:0]`` is the register number. Any other address, and a register number that is not listed, reads as 0, ignores writes and is acknowledged as usual.
+Addresses are word addresses. ``reg_addr[15:12] = 0`` selects the top registers, and ``reg_addr[15:12] = 1`` with ``reg_addr[11:8] = N`` (0 to 3) selects channel N. Within either space ``reg_addr[7:0]`` is the register number. Any other address, and a register number that is not listed, reads as 0, ignores writes and is acknowledged as usual. Bits outside the listed fields read 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -162,7 +162,7 @@ Top registers
      - ``TRACES_PER_STEP``
      - RW
      - 2
-     - bits 7:0, traces in each step; 0 acts as 1. Read at each step's start.
+     - bits 7:0, traces in each step; 0 acts as 1. Read on the edge on which the step raises ``synth_req``.
    * - 0x03
      - ``TRIGGER_INTERVAL``
      - RW
@@ -172,12 +172,12 @@ Top registers
      - ``SEQ_STATUS``
      - RO
      - 0
-     - bits 5:0 step in progress, bit 8 sweep active, bit 9 waiting for ``synth_ack``, bit 10 waiting for the channels, bits 31:16 completed sweeps (wrapping)
+     - bits 5:0 step in progress, bit 8 sweep active, bit 9 waiting for ``synth_ack``, bit 10 waiting for the channels, bits 31:16 completed sweeps (wrapping). After a sweep ends, bits 5:0 keep its last step (63 after a full sweep) until the next sweep starts.
    * - 0x05
      - ``INTERVAL_ERRORS``
      - RW
      - 0
-     - bits 15:0, triggers held back because a channel reported ``chan_busy``; saturates at 0xFFFF; any write clears it, and a clear wins over a count in the same cycle
+     - bits 15:0, triggers held back because a channel reported ``chan_busy``; saturates at 0xFFFF; any write clears it, and a clear wins over a count in the same cycle. A held trigger counts when it falls due.
    * - 0x06
      - ``TILE_COUNT``
      - RO
@@ -240,7 +240,7 @@ Channel registers
      - ``MARKED_ROWS``
      - RW
      - 0
-     - bits 15:0, rows whose step was in progress (triggered and not complete) while the ADC side was in reset or had not yet resumed; bits 21:16 the step of the last such row
+     - bits 15:0, rows whose step was in progress (triggered and not complete) while the ADC side was in reset or had not yet resumed; bits 21:16 the step of the last such row. A row is counted when the ADC side's reset meets its step, or when a trigger of the step arrives while the ADC side has not yet resumed.
 
 The counters 0x04 to 0x08 saturate at 0xFFFF. Any write to a counter clears it (bits 21:16 of ``MARKED_ROWS`` too). A clear and a count in the same cycle give 0.
 
@@ -257,7 +257,7 @@ A sweep is 64 frequency steps, 0 to 63. For each step the sequencer:
 
 A trigger is a one-cycle pulse of ``synth_trig`` together with a trigger to every channel, both from registers that change on the same clk_core edge. Trace t of a step (from 0) is pump-on when t is even and pump-off when t is odd. ``synth_pump_on`` shows the pump state of the latest trigger and holds it until the next. ``chan_busy`` and ``chan_free`` are read only from 8 cycles after the latest trigger on, since they return through boundary registers.
 
-A step is in progress from the start of its wait for the channels, and ``SEQ_STATUS`` bits 5:0 move to the next step when the last trigger of a step is issued. A sweep ends, and ``start`` and ``SEQ_STATUS`` bit 8 fall, when the last trigger of step 63 (or of the step in progress when ``stop`` was written) is issued. Only a sweep that reaches step 63 counts as completed. ``stop`` written during the wait for the channels still runs that step. ``start`` and ``stop`` written together while idle start nothing and clear ``continuous``. ``SEQ_STATUS`` bit 10 is high while the sequencer waits for the channels, before a step or before a held trigger. In the top register space ``reg_addr[11:8]`` is not decoded.
+A step is in progress from the start of its wait for the channels, and ``SEQ_STATUS`` bits 5:0 move to the next step when the last trigger of a step is issued. A sweep ends, and ``start`` and ``SEQ_STATUS`` bit 8 fall, when the last trigger of step 63 (or of the step in progress when ``stop`` was written) is issued. Only a sweep that reaches step 63 counts as completed. ``stop`` written during the wait for the channels still runs that step. ``start`` and ``stop`` written together while idle start nothing and clear ``continuous``. A ``stop`` that meets the last trigger of a step ends the sweep after that step or after the next one, and a ``start`` that meets the end of a sweep starts the next sweep or is ignored. A written ``stop`` still ends the sweep if ``continuous`` is written 1 again before then, and ``continuous`` then stays 1 for the next sweep that ``start`` begins. ``SEQ_STATUS`` bit 10 is high while the sequencer waits for the channels, before a step or before a held trigger. In the top register space ``reg_addr[11:8]`` is not decoded.
 
 Channel behaviour
 -----------------
@@ -281,7 +281,7 @@ Note that the 32-bit saturation cannot be reached through the top's ports. A ste
 Rows and buffers
 ~~~~~~~~~~~~~~~~
 
-Two row buffers alternate between steps. When the descriptor marked last of a step ends (its trace completes, or it is retired, cut or refused), the step is complete and its buffer is read out as one row. A row in which no trace completed reads out as zeros. ``chan_free`` is high while the buffer that the next step will use has been read out completely. ``chan_busy`` is high from the second cycle after the one in which ``trig_valid`` is high at the channel's pins, until the cycle after its trace has taken its last word or its descriptor has been retired.
+Two row buffers alternate between steps. When the descriptor marked last of a step ends (its trace completes, or it is retired, cut or refused), the step is complete and its buffer is read out as one row. A row in which no trace completed reads out as zeros. ``chan_free`` is high while the buffer that the channel accumulates into next (that of the step in progress, or of the next step once a step is complete) is neither waiting for readout nor being read out. ``chan_busy`` is high from the second cycle after the one in which ``trig_valid`` is high at the channel's pins, until the cycle after its trace has taken its last word or its descriptor has been retired.
 
 Row port of sacc_channel
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +293,7 @@ The trigger inputs (``trig_valid``, ``trig_pump_on``, ``trig_first``, ``trig_las
 Resets
 ------
 
-Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; each clock that a reset reaches must run for at least that length before the pin rises. An ADC clock may stop while its reset pin is held low. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
+Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; each clock that a reset reaches must run for at least that length before the pin rises. An ADC clock may stop, or not yet run, while its own reset pin is held low, and ``core_rst_n`` then needs no edges of it. Each clock may run at its rated frequency or below. An ``adcN_clk`` faster than ``clk_core`` overfills the FIFO, which drops words and counts them in ``DROPPED_WORDS``, as long as ``adcN_clk`` stays below 15 times ``clk_core`` (the count of drops crosses as a 4-bit Gray count, sampled once a clk_core cycle). At lower frequencies a reset still spans the edge counts given for 100 ns. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
 
 .. list-table::
    :header-rows: 1

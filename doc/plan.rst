@@ -57,7 +57,7 @@ Samples enter each channel at its north edge, cross into clk_core through a FIFO
 
 The testbench measures the channel input as ``channel_samples_per_cycle`` (at least 2.0) and the corner turn as ``spectrum_cycles`` (at most 16.0).
 
-The rows of one step need at least 1,024 cycles (8.9 us) on the row stream. A step at the register reset values (``TRACES_PER_STEP`` of 2, ``TRIGGER_INTERVAL`` of 1,024 cycles) lasts about 2,048 cycles. A shorter step is held back by ``chan_free`` until the rows before it have left, so a slow row stream lengthens the sweep and never loses data.
+The rows of one step need at least 1,024 cycles (8.9 us) on the row stream. A step at the register reset values (``TRACES_PER_STEP`` of 2, ``TRIGGER_INTERVAL`` of 1,024 cycles) lasts about 1,770 cycles, which is the interval to the second trigger, that trace's 736 cycles at bin 1 and the synthesizer handshake. A shorter step is held back by ``chan_free`` until the rows before it have left, so a slow row stream lengthens the sweep and never loses data.
 
 A trace lasts (``RANGE_OFFSET`` + 1,024 B) samples at 160 MSa/s, where B is the bin size. With no offset that is 6.4 us (736 core cycles) at bin 1 and 51.2 us (5,888 cycles) at bin 8. A trigger interval shorter than the trace makes every trigger wait for ``chan_busy`` to fall and count an interval error, so software scales the interval with the bin.
 
