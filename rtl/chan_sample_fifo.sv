@@ -3,7 +3,8 @@
 // Gray codes. A word that finds the FIFO full is dropped, and the drops are
 // counted in a Gray counter that crosses as well, so clk_core sees how many
 // words were lost in each cycle. The read side delivers a word in every cycle
-// in which it holds one.
+// in which it holds one, two cycles after it leaves storage. While the flush
+// level says that the ADC side is in reset, the read side empties itself.
 module chan_sample_fifo #(
     // Must be a power of two (8, 16 or 32) for the Gray pointers
     parameter int FIFO_DEPTH = 16
@@ -16,8 +17,9 @@ module chan_sample_fifo #(
 
     input  logic        read_clk,
     input  logic        read_rst_n,
-    output logic        read_valid,
-    output logic [31:0] read_word,
+    input  logic        flush,
+    output logic        word_valid,
+    output logic [31:0] word,
     output logic [3:0]  dropped_increment
 );
 
@@ -113,6 +115,8 @@ module chan_sample_fifo #(
 
     // Read side. An entry is read only once the synchronized write pointer
     // shows it, so its word has been stable for at least one clk_core cycle.
+    // The read side is cleared by the core reset alone. An ADC reset reaches
+    // it as the flush level, a synchronized copy of the ADC side's reset.
     bit_synchronizer #(
         .WIDTH (POINTER_WIDTH)
     ) u_write_pointer_sync (
@@ -126,6 +130,8 @@ module chan_sample_fifo #(
     logic [POINTER_WIDTH-1:0] read_pointer_next;
     logic [FIFO_DEPTH-1:0]    read_select;
     logic [31:0]              read_choice;
+    logic                     read_valid;
+    logic [31:0]              read_word;
 
     assign empty = read_gray == write_gray_sync;
     assign read_pointer_next = read_pointer + 1'b1;
@@ -140,8 +146,17 @@ module chan_sample_fifo #(
         end
     end
 
+    // Pointers go back to zero with a flush, in clk_core. The write side is
+    // held in reset throughout, so its read pointer synchronizer never sees
+    // the jump.
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            read_pointer <= '0;
+            read_gray <= '0;
+            read_select <= FIFO_DEPTH'(1);
+            read_valid <= 1'b0;
+            read_word <= 32'd0;
+        end else if (flush) begin
             read_pointer <= '0;
             read_gray <= '0;
             read_select <= FIFO_DEPTH'(1);
@@ -158,10 +173,46 @@ module chan_sample_fifo #(
         end
     end
 
-    // Drop count in clk_core, as the change since the previous cycle
+    // Settling stages. An ADC reset clears the storage and the write pointer
+    // at once, so a word read in the two or three cycles before the flush
+    // level shows can be torn or metastable. Two stages hold every such word
+    // until the flush is seen, and the flush then discards it.
+    logic        settle_valid;
+    logic [31:0] settle_word;
+    logic        delivered_valid;
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            settle_valid <= 1'b0;
+            delivered_valid <= 1'b0;
+        end else if (flush) begin
+            settle_valid <= 1'b0;
+            delivered_valid <= 1'b0;
+        end else begin
+            settle_valid <= read_valid;
+            delivered_valid <= settle_valid;
+        end
+    end
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            settle_word <= 32'd0;
+            word <= 32'd0;
+        end else begin
+            settle_word <= read_word;
+            word <= settle_word;
+        end
+    end
+
+    assign word_valid = delivered_valid & ~flush;
+
+    // Drop count in clk_core, as the change since the previous cycle. The
+    // write side's count also jumps to zero at an ADC reset, so the change
+    // is held at zero while the flush lasts.
     logic [3:0] drop_gray_sync;
     logic [3:0] drop_seen;
     logic [3:0] drop_previous;
+    logic [3:0] drop_step;
 
     bit_synchronizer #(
         .WIDTH (4)
@@ -181,12 +232,14 @@ module chan_sample_fifo #(
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             drop_previous <= 4'd0;
-            dropped_increment <= 4'd0;
+            drop_step <= 4'd0;
         end else begin
             drop_previous <= drop_seen;
-            dropped_increment <= drop_seen - drop_previous;
+            drop_step <= flush ? 4'd0 : drop_seen - drop_previous;
         end
     end
+
+    assign dropped_increment = drop_step & {4{~flush}};
 
     always @(posedge read_clk) begin
         if (read_rst_n) begin

@@ -8,7 +8,7 @@
 module chan_trace_ctrl (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        adc_side_reset,
+    input  logic        adc_running,
 
     input  logic        trig_valid,
     input  logic        trig_pump_on,
@@ -86,19 +86,6 @@ module chan_trace_ctrl (
             trigger_step <= trig_step;
         end
     end
-
-    // ADC side state. The FIFO read reset is asserted asynchronously, so it
-    // is synchronized again before it is used as data.
-    logic adc_running;
-
-    bit_synchronizer #(
-        .WIDTH (1)
-    ) u_adc_state_sync (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .async_in (~adc_side_reset),
-        .sync_out (adc_running)
-    );
 
     // State
     descriptor_t [2:0] queue;

@@ -43,7 +43,7 @@ module sacc_channel (
     logic adc_async_rst_n;
     logic core_rst_sync_n;
     logic adc_rst_sync_n;
-    logic fifo_rst_sync_n;
+    logic adc_running;
 
     clock_mux u_adc_clock_mux (
         .functional_clk (adc_clk),
@@ -68,11 +68,16 @@ module sacc_channel (
         .rst_n       (adc_rst_sync_n)
     );
 
-    reset_synchronizer u_fifo_rst_sync (
-        .clk         (clk_core),
-        .async_rst_n (adc_async_rst_n),
-        .test_mode   (test_mode),
-        .rst_n       (fifo_rst_sync_n)
+    // The ADC side's reset reaches clk_core as a level, cleared by the core
+    // reset to "in reset". The FIFO read side and trace control use it as
+    // data, so no clk_core register changes at the moment an ADC reset falls.
+    bit_synchronizer #(
+        .WIDTH (1)
+    ) u_adc_state_sync (
+        .clk      (clk_core),
+        .rst_n    (core_rst_sync_n),
+        .async_in (adc_async_rst_n),
+        .sync_out (adc_running)
     );
 
     // ADC domain
@@ -101,9 +106,10 @@ module sacc_channel (
         .write_valid       (write_valid),
         .write_word        (write_word),
         .read_clk          (clk_core),
-        .read_rst_n        (fifo_rst_sync_n),
-        .read_valid        (read_valid),
-        .read_word         (read_word),
+        .read_rst_n        (core_rst_sync_n),
+        .flush             (~adc_running),
+        .word_valid        (read_valid),
+        .word              (read_word),
         .dropped_increment (dropped_increment)
     );
 
@@ -140,7 +146,7 @@ module sacc_channel (
     chan_trace_ctrl u_trace_ctrl (
         .clk               (clk_core),
         .rst_n             (core_rst_sync_n),
-        .adc_side_reset    (~fifo_rst_sync_n),
+        .adc_running       (adc_running),
         .trig_valid        (trig_valid),
         .trig_pump_on      (trig_pump_on),
         .trig_first        (trig_first),

@@ -105,7 +105,16 @@ reason = "Gray count of dropped words into clk_core; its top bit is merged with 
 scheme = "qualified"
 from = ["u_sample_fifo.g_entry[*].entry_word"]
 to = ["u_sample_fifo.read_word"]
-reason = "FIFO words are read only once the synchronized write pointer shows them"
+reason = "FIFO words are read only once the synchronized write pointer shows them; a word read while an ADC reset clears the storage passes two settling stages and is discarded by the flush"
+
+# The ADC side's reset reaches clk_core as data, through a level synchronizer
+# that the core reset clears, and not as a clear of any clk_core register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["adc_rst_n", "core_rst_n"]
+to = ["u_adc_state_sync.stage1"]
+modes = ["func"]
+reason = "the ADC side's reset level, adc_rst_n and core_rst_n together, synchronized into clk_core as the FIFO flush and trace control's ADC state"
 
 # Shift holds both reset pins inactive by case analysis, so it has no reset
 # crossing of its own to list.
@@ -113,4 +122,4 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 scheme = "reset"
 from = ["core_rst_n", "adc_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's reset synchronizer"
+reason = "asserted asynchronously and released through each domain's reset synchronizer; in clk_core only core_rst_n clears registers, and adc_rst_n reaches clk_core only through the level synchronizer"
