@@ -71,8 +71,8 @@ module sacc_top (
     logic             cfg_clk_root;
     logic             core_rst_n_sync;
     logic             cfg_rst_n_sync;
-    logic             core_rst_n_at_cfg;
-    logic             cfg_rst_n_at_core;
+    logic             core_running_at_cfg;
+    logic             cfg_running_at_core;
 
     logic             access_valid;
     logic             access_write;
@@ -149,42 +149,47 @@ module sacc_top (
         .rst_n       (cfg_rst_n_sync)
     );
 
-    // Each side of the register port also sees the other side's reset, so
-    // that it can drop or retake a handshake that the reset broke.
-    reset_synchronizer u_core_rst_to_cfg_sync (
-        .clk         (cfg_clk_root),
-        .async_rst_n (core_rst_n),
-        .test_mode   (test_mode),
-        .rst_n       (core_rst_n_at_cfg)
+    // Each side of the register port sees the other side's reset as a level,
+    // synchronized and cleared by its own reset, so that it can drop or
+    // retake a handshake that the reset broke.
+    bit_synchronizer #(
+        .WIDTH (1)
+    ) u_core_state_sync (
+        .clk      (cfg_clk_root),
+        .rst_n    (cfg_rst_n_sync),
+        .async_in (core_rst_n),
+        .sync_out (core_running_at_cfg)
     );
 
-    reset_synchronizer u_cfg_rst_to_core_sync (
-        .clk         (clk_core),
-        .async_rst_n (cfg_rst_n),
-        .test_mode   (test_mode),
-        .rst_n       (cfg_rst_n_at_core)
+    bit_synchronizer #(
+        .WIDTH (1)
+    ) u_cfg_state_sync (
+        .clk      (clk_core),
+        .rst_n    (core_rst_n_sync),
+        .async_in (cfg_rst_n),
+        .sync_out (cfg_running_at_core)
     );
 
     // register port and top registers
     top_cfg_port u_cfg_port (
-        .cfg_clk           (cfg_clk_root),
-        .cfg_rst_n         (cfg_rst_n_sync),
-        .core_rst_n_at_cfg (core_rst_n_at_cfg),
-        .clk_core          (clk_core),
-        .core_rst_n        (core_rst_n_sync),
-        .cfg_rst_n_at_core (cfg_rst_n_at_core),
-        .reg_req           (reg_req),
-        .reg_write         (reg_write),
-        .reg_addr          (reg_addr),
-        .reg_wdata         (reg_wdata),
-        .reg_ack           (reg_ack),
-        .reg_rdata         (reg_rdata),
-        .access_valid      (access_valid),
-        .access_write      (access_write),
-        .access_addr       (access_addr),
-        .access_wdata      (access_wdata),
-        .access_done       (access_done),
-        .access_rdata      (access_rdata)
+        .cfg_clk             (cfg_clk_root),
+        .cfg_rst_n           (cfg_rst_n_sync),
+        .core_running_at_cfg (core_running_at_cfg),
+        .clk_core            (clk_core),
+        .core_rst_n          (core_rst_n_sync),
+        .cfg_running_at_core (cfg_running_at_core),
+        .reg_req             (reg_req),
+        .reg_write           (reg_write),
+        .reg_addr            (reg_addr),
+        .reg_wdata           (reg_wdata),
+        .reg_ack             (reg_ack),
+        .reg_rdata           (reg_rdata),
+        .access_valid        (access_valid),
+        .access_write        (access_write),
+        .access_addr         (access_addr),
+        .access_wdata        (access_wdata),
+        .access_done         (access_done),
+        .access_rdata        (access_rdata)
     );
 
     top_csr u_csr (

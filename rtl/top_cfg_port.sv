@@ -1,15 +1,16 @@
 // Register port: four-phase handshake in cfg_clk, carried into clk_core.
 // The cfg side takes a request into held words and raises a request level,
-// which the core side copies in the first cycle its synchronizer shows it.
-// The core side performs the access and raises an acknowledge level that
-// comes back the same way, with the read data held beside it.
+// which the core side copies once its synchronizer has shown it for two
+// cycles. The core side performs the access and raises an acknowledge level
+// that comes back the same way, with the read data held beside it. Each side
+// sees the other side's reset only as a synchronized level.
 module top_cfg_port (
     input  logic        cfg_clk,
     input  logic        cfg_rst_n,
-    input  logic        core_rst_n_at_cfg,
+    input  logic        core_running_at_cfg,
     input  logic        clk_core,
     input  logic        core_rst_n,
-    input  logic        cfg_rst_n_at_core,
+    input  logic        cfg_running_at_core,
 
     input  logic        reg_req,
     input  logic        reg_write,
@@ -27,41 +28,47 @@ module top_cfg_port (
 );
 
     logic        request_level;
+    logic [1:0]  request_trail;
     logic        held_write;
     logic [15:0] held_addr;
     logic [31:0] held_wdata;
     logic        ack_seen;
     logic        core_ready;
+    logic        hold_open;
     logic        take_request;
     logic        give_ack;
     logic        drop_ack;
     logic        request_seen;
+    logic        request_steady;
     logic        ack_level;
     logic        abandoned;
+    logic        cfg_ready;
     logic        take_access;
 
-    // The acknowledge synchronizer is cleared by the core reset alone, so that
-    // it still shows an acknowledge of a request taken before a cfg reset.
+    assign core_ready = core_running_at_cfg;
+    assign cfg_ready = cfg_running_at_core;
+
+    // The acknowledge synchronizer has no reset. A cfg reset leaves it
+    // showing the acknowledge level of a request taken before the reset,
+    // so no new request is taken until that level has fallen, and a core
+    // reset reaches it only through the level itself.
     bit_synchronizer #(
         .WIDTH (1)
     ) u_ack_sync (
         .clk      (cfg_clk),
-        .rst_n    (core_rst_n_at_cfg),
+        .rst_n    (1'b1),
         .async_in (ack_level),
         .sync_out (ack_seen)
     );
 
-    // core out of reset, in cfg_clk
-    always_ff @(posedge cfg_clk or negedge core_rst_n_at_cfg) begin
-        if (!core_rst_n_at_cfg) begin
-            core_ready <= 1'b0;
-        end else begin
-            core_ready <= 1'b1;
-        end
-    end
-
     // cfg side
-    assign take_request = reg_req && !request_level && !reg_ack && !ack_seen && core_ready;
+    // The held words load on an enable that no reset changes at once: at
+    // reset, each of its register terms already holds its reset value when
+    // the enable is high. The trail keeps the enable low for two cycles after
+    // the request level was last up, so that words the core side may still
+    // copy after a cfg reset are not replaced.
+    assign hold_open = !request_level && !(|request_trail) && !reg_ack && !ack_seen;
+    assign take_request = reg_req && hold_open && core_ready;
     assign give_ack = request_level && ack_seen && core_ready;
     assign drop_ack = reg_ack && !reg_req && !ack_seen;
 
@@ -84,10 +91,14 @@ module top_cfg_port (
         end
     end
 
+    always_ff @(posedge cfg_clk) begin
+        request_trail <= {request_trail[0], take_request | request_level};
+    end
+
     // Held words have no reset: a reset must not change them while the other
     // side may still be copying them.
     always_ff @(posedge cfg_clk) begin
-        if (take_request) begin
+        if (reg_req && hold_open) begin
             held_write <= reg_write;
             held_addr <= reg_addr;
             held_wdata <= reg_wdata;
@@ -110,7 +121,18 @@ module top_cfg_port (
         .sync_out (request_seen)
     );
 
-    assign take_access = request_seen && !access_valid && !ack_level && cfg_rst_n_at_core;
+    // A cfg reset can leave a pulse on the request level shorter than a core
+    // cycle, while the held words change. Such a pulse shows for one cycle
+    // at most, so an access is taken only from a request seen in two.
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            request_steady <= 1'b0;
+        end else begin
+            request_steady <= request_seen;
+        end
+    end
+
+    assign take_access = request_seen && request_steady && !access_valid && !ack_level && cfg_ready;
 
     // An access taken before a cfg reset runs to its end with its own words,
     // but raises no acknowledge that a later request could mistake for its own.
@@ -126,7 +148,7 @@ module top_cfg_port (
                 access_valid <= 1'b0;
             end
 
-            if (access_valid && access_done && !abandoned && cfg_rst_n_at_core) begin
+            if (access_valid && access_done && !abandoned && cfg_ready) begin
                 ack_level <= 1'b1;
             end else if (!request_seen) begin
                 ack_level <= 1'b0;
@@ -134,7 +156,7 @@ module top_cfg_port (
 
             if (take_access) begin
                 abandoned <= 1'b0;
-            end else if (access_valid && !cfg_rst_n_at_core) begin
+            end else if (access_valid && !cfg_ready) begin
                 abandoned <= 1'b1;
             end
         end

@@ -124,13 +124,22 @@ reason = "four-phase register-port handshake, each level through one bit_synchro
 scheme = "qualified"
 from = ["u_cfg_port.held_addr", "u_cfg_port.held_wdata", "u_cfg_port.held_write"]
 to = ["u_cfg_port.access_addr", "u_cfg_port.access_wdata", "u_cfg_port.access_write"]
-reason = "held while the request is up, and copied in the first clk_core cycle in which the synchronized request shows"
+reason = "loaded on the edge on which the request rises and held until two cfg_clk cycles after it falls; copied once the synchronized request has shown for two clk_core cycles"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.access_rdata"]
 to = ["u_cfg_port.reg_rdata"]
 reason = "held while the acknowledge is up, and copied in the first cfg_clk cycle in which the synchronized acknowledge shows"
+
+# Each side of the register port sees the other side's reset as data, through
+# a level synchronizer that its own reset clears.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_state_sync.stage1", "u_cfg_state_sync.stage1"]
+modes = ["func"]
+reason = "the core reset level into cfg_clk and the cfg reset level into clk_core, where they stop the handshake; neither clears a register of the other domain"
 
 # The partitions' reset pins come first, so that the top's own reset
 # entry takes only the top's synchronizers.
@@ -147,4 +156,4 @@ reason = "each partition releases its own resets through its reset synchronizers
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's reset synchronizer"
+reason = "asserted asynchronously and released through the reset synchronizer of its own domain alone; the other domain sees it only through a level synchronizer"
