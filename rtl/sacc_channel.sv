@@ -68,15 +68,16 @@ module sacc_channel (
         .rst_n       (adc_rst_sync_n)
     );
 
-    // The ADC side's reset reaches clk_core as a level, cleared by the core
-    // reset to "in reset". The FIFO read side and trace control use it as
-    // data, so no clk_core register changes at the moment an ADC reset falls.
+    // The ADC reset reaches clk_core as a level, cleared by the core reset to
+    // "in reset". The FIFO read side and trace control use it as data, so no
+    // clk_core register changes at the moment an ADC reset falls. The core
+    // reset needs no path here, because it clears the synchronizer itself.
     bit_synchronizer #(
         .WIDTH (1)
     ) u_adc_state_sync (
         .clk      (clk_core),
         .rst_n    (core_rst_sync_n),
-        .async_in (adc_async_rst_n),
+        .async_in (adc_rst_n),
         .sync_out (adc_running)
     );
 

@@ -111,10 +111,10 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 # that the core reset clears, and not as a clear of any clk_core register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["adc_rst_n", "core_rst_n"]
+from = ["adc_rst_n"]
 to = ["u_adc_state_sync.stage1"]
 modes = ["func"]
-reason = "the ADC side's reset level, adc_rst_n and core_rst_n together, synchronized into clk_core as the FIFO flush and trace control's ADC state"
+reason = "the ADC reset level, synchronized into clk_core as the FIFO flush and trace control's ADC state; the core reset clears the synchronizer to in reset"
 
 # Shift holds both reset pins inactive by case analysis, so it has no reset
 # crossing of its own to list.
