@@ -151,10 +151,25 @@ module top_csr (
 
     // Read data has no reset: the register port copies it after the
     // acknowledge has crossed, and a core reset must not change it meanwhile.
+    // The channel read is enabled by a flag of its own, not by the state
+    // code. While an acknowledge is pending the state can be CSR_RELEASE,
+    // whose code passes through CSR_CHANNEL's as a reset clears its bits.
+    logic channel_wait;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel_wait <= 1'b0;
+        end else if (start_access && channel_hit) begin
+            channel_wait <= 1'b1;
+        end else if (csr_ack_q[channel]) begin
+            channel_wait <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (start_access && !channel_hit) begin
             access_rdata <= top_read_value;
-        end else if (state == CSR_CHANNEL && csr_ack_q[channel]) begin
+        end else if (channel_wait && csr_ack_q[channel]) begin
             access_rdata <= csr_rdata_q[channel];
         end
     end
