@@ -2,7 +2,9 @@
 // Each channel has a small buffer and gets a credit only while the buffer can
 // hold every beat that its outstanding credits may still bring. The output
 // sends one channel's segment of eight beats (32 positions) at a time and
-// takes the channels with data in round-robin order.
+// takes the channels with data in round-robin order. A beat can leave straight
+// from the input register, and a segment starts in the cycle its channel is
+// chosen, so four entries keep up with a segment at one beat a cycle.
 module top_row_arbiter (
     input  logic             clk,
     input  logic             rst_n,
@@ -24,9 +26,8 @@ module top_row_arbiter (
 );
 
     // A credit given in cycle c brings its beat into the input register in
-    // cycle c+3 and into the buffer in c+4, so the credits of the last four
-    // cycles count as in flight. Four entries carry one channel at its full
-    // rate of a beat every two cycles.
+    // cycle c+3. The credit for c+1 is decided on what the buffer will hold in
+    // c+1, after this cycle's input beat and pop, plus the credits of c-2 to c.
     localparam int DEPTH = 4;
     localparam int POINTER_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -41,7 +42,7 @@ module top_row_arbiter (
     logic [3:0][POINTER_BITS-1:0] write_ptr;
     logic [3:0][POINTER_BITS-1:0] read_ptr;
     logic [3:0][COUNT_BITS-1:0]   count;
-    logic [3:0][2:0]              credit_history;
+    logic [3:0][1:0]              credit_history;
     logic [3:0][2:0]              in_flight;
     logic [3:0][COUNT_BITS:0]     reserved;
     logic [3:0]                   not_empty;
@@ -61,6 +62,8 @@ module top_row_arbiter (
     logic                         selected_last;
     logic                         next_found;
     logic [1:0]                   next_channel;
+    logic [1:0]                   grant;
+    logic                         bypass;
 
     // input registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -77,10 +80,10 @@ module top_row_arbiter (
 
     // buffer state and credits
     for (genvar n = 0; n < 4; n++) begin : g_channel
-        assign not_empty[n] = count[n] != '0;
+        assign not_empty[n] = count[n] != '0 || valid_in_q[n];
         assign head[n] = buffer[n][read_ptr[n]];
-        assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(credit_history[n][2]);
-        assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]);
+        assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(valid_in_q[n]);
+        assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]) - (COUNT_BITS+1)'(pop_channel[n]);
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -101,8 +104,17 @@ module top_row_arbiter (
                 end else if (pop_channel[n] && !valid_in_q[n]) begin
                     count[n] <= count[n] - 1'b1;
                 end
-                credit_history[n] <= {credit_history[n][1:0], chan_row_ready[n]};
+                credit_history[n] <= {credit_history[n][0], chan_row_ready[n]};
                 chan_row_ready[n] <= reserved[n] < (COUNT_BITS+1)'(DEPTH);
+            end
+        end
+
+        // A lapsed credit frees its entry once the input register shows no
+        // beat, so a beat without a credit could overrun the buffer.
+        always_ff @(posedge clk) begin
+            if (rst_n) begin
+                assert (!(chan_row_valid[n] && !credit_history[n][1]))
+                    else $error("top_row_arbiter: beat from channel %0d without a credit", n);
             end
         end
 
@@ -122,13 +134,23 @@ module top_row_arbiter (
                     else $error("top_row_arbiter: beat from channel %0d with its buffer full", n);
             end
         end
+        if (rst_n) begin
+            assert (!(pop && !in_segment && selected_pos[4:2] != 3'd0))
+                else $error("top_row_arbiter: segment of channel %0d starts inside its eight beats", grant);
+        end
     end
 
-    // The beat that ends a segment is still counted in its buffer, so the
-    // channel just served competes only with a further beat.
+    // The beat that ends a segment still counts as held, so the channel just
+    // served competes only with a further beat. This looks at the current
+    // channel rather than the pop, because the pop of an idle output follows
+    // the choice made here.
     always_comb begin
         for (int n = 0; n < 4; n++) begin
-            has_data[n] = pop_channel[n] ? count[n] > COUNT_BITS'(1) : not_empty[n];
+            if (in_segment && current == 2'(n)) begin
+                has_data[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(valid_in_q[n]) > (COUNT_BITS+1)'(1);
+            end else begin
+                has_data[n] = not_empty[n];
+            end
         end
     end
 
@@ -144,15 +166,17 @@ module top_row_arbiter (
     end
 
     // segment selection
-    assign selected = head[current];
+    assign grant = in_segment ? current : next_channel;
+    assign bypass = count[grant] == '0;
+    assign selected = bypass ? beat_in_q[grant] : head[grant];
     assign {selected_data, selected_step, selected_pos, selected_last} = selected;
     assign load_output = !row_valid || row_ready;
-    assign pop = in_segment && load_output && not_empty[current];
+    assign pop = load_output && (in_segment ? not_empty[current] : next_found);
     assign segment_end = pop && selected_pos[4:2] == 3'd7;
 
     always_comb begin
         for (int n = 0; n < 4; n++) begin
-            pop_channel[n] = pop && current == 2'(n);
+            pop_channel[n] = pop && grant == 2'(n);
         end
     end
 
@@ -181,7 +205,7 @@ module top_row_arbiter (
             row_valid <= pop;
             if (pop) begin
                 row_data <= selected_data;
-                row_chan <= current;
+                row_chan <= grant;
                 row_step <= selected_step;
                 row_pos <= selected_pos;
                 row_last <= selected_last;
