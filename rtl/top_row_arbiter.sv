@@ -29,6 +29,7 @@ module top_row_arbiter (
     // cycle c+3. The credit for c+1 is decided on what the buffer will hold in
     // c+1, after this cycle's input beat and pop, plus the credits of c-2 to c.
     localparam int DEPTH = 4;
+    localparam int START_BEATS = 4;
     localparam int POINTER_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
     localparam int BEAT_BITS = 64 + 6 + 10 + 1;
@@ -47,6 +48,7 @@ module top_row_arbiter (
     logic [3:0][COUNT_BITS:0]     reserved;
     logic [3:0]                   not_empty;
     logic [3:0]                   has_data;
+    logic [3:0]                   row_begins;
     beat_t [3:0]                  head;
 
     logic                         in_segment;
@@ -82,6 +84,7 @@ module top_row_arbiter (
     for (genvar n = 0; n < 4; n++) begin : g_channel
         assign not_empty[n] = count[n] != '0 || valid_in_q[n];
         assign head[n] = buffer[n][read_ptr[n]];
+        assign row_begins[n] = count[n] == '0 ? beat_in_q[n][10:3] == '0 : head[n][10:3] == '0;
         assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(valid_in_q[n]);
         assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]) - (COUNT_BITS+1)'(pop_channel[n]);
 
@@ -140,6 +143,9 @@ module top_row_arbiter (
         end
     end
 
+    // The first segment of a row waits until four beats are held. By then the
+    // readout's own queue has filled behind them, so the segment leaves at one
+    // beat a cycle instead of at the readout's rate of one every two cycles.
     // The beat that ends a segment still counts as held, so the channel just
     // served competes only with a further beat. This looks at the current
     // channel rather than the pop, because the pop of an idle output follows
@@ -148,6 +154,8 @@ module top_row_arbiter (
         for (int n = 0; n < 4; n++) begin
             if (in_segment && current == 2'(n)) begin
                 has_data[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(valid_in_q[n]) > (COUNT_BITS+1)'(1);
+            end else if (row_begins[n]) begin
+                has_data[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(valid_in_q[n]) >= (COUNT_BITS+1)'(START_BEATS);
             end else begin
                 has_data[n] = not_empty[n];
             end
