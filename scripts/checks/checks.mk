@@ -469,5 +469,33 @@ test-utilization-spares:
 
 test-utilization: test-utilization-spares
 
+# Registers that one reset clears asynchronously and whose outputs reach
+# registers of the same clock that it does not clear, on the level's
+# synthesized netlist in func mode; the top is linked with the channel's
+# netlist. Every entry needs a written reason in reset_domains_LEVEL.txt.
+RESET_DOMAIN_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+RESET_DOMAIN_CONSTANTS = test_mode=0 scan_en=0
+# $(call reset_domains,TOP,NETLISTS,REASONS,OUT)
+reset_domains = python3 $(CHECKS_DIR)/reset_domains.py $(1) $(addprefix --netlist ,$(2)) \
+    $(addprefix --liberty ,$(RESET_DOMAIN_LIBERTY)) $(addprefix --constant ,$(RESET_DOMAIN_CONSTANTS)) --reasons $(3) --out $(4)
+
+.PHONY: reset-domains test-reset-domains
+reset-domains:
+	$(call reset_domains,$(LEVEL),$(call level_results,$(LEVEL))/1_2_yosys.v \
+	    $(if $(filter sacc_top,$(LEVEL)),$(call level_results,sacc_channel)/1_2_yosys.v),$(CHECKS_DIR)/reset_domains_$(LEVEL).txt,$(CHECKS_BUILD)/reset_domains)
+
+# The good case must pass with the reason that the bad one shares, and a
+# reasons file with a broken line and a reason for no entry must fail.
+RESET_CASE = $(CHECKS_CASES)/reset_sync_enable
+test-reset-domains:
+	$(call expect_failure,reset_domains,$(call reset_domains,reset_sync_enable,$(RESET_CASE).v,$(RESET_CASE).txt,$(CHECKS_BUILD)/cases/reset_domains),u_sync_a.stage2 (1) -> held_reg (1), 1 entries by data: NO REASON)
+	@$(call reset_domains,reset_sync_enable_good,$(RESET_CASE)_good.v,$(RESET_CASE).txt,$(CHECKS_BUILD)/cases/reset_domains) \
+	    > $(CHECKS_BUILD)/cases/reset_domains_good.log 2>&1 || { cat $(CHECKS_BUILD)/cases/reset_domains_good.log; echo "reset_domains failed the good case"; exit 1; }
+	@grep "PASS" $(CHECKS_BUILD)/cases/reset_domains_good.log
+	$(call expect_failure,reset_domains_reasons,$(call reset_domains,reset_sync_enable_good,$(RESET_CASE)_good.v,$(RESET_CASE)_broken.txt,$(CHECKS_BUILD)/cases/reset_domains),unparsed line reset_sync_enable_broken.txt:3)
+	@grep -q "reason line 4 matches nothing" $(CHECKS_BUILD)/cases/reset_domains_reasons.log || { echo "reset_domains kept a reason that matches nothing"; exit 1; }
+
 test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table test-hold-breakdown \
-    test-place-checks test-floorplan-spares test-spare-cells
+    test-place-checks test-floorplan-spares test-spare-cells test-reset-domains
