@@ -207,12 +207,14 @@ module chan_sample_fifo #(
     assign word_valid = delivered_valid & ~flush;
 
     // Drop count in clk_core, as the change since the previous cycle. The
-    // write side's count also jumps to zero at an ADC reset, so the change
-    // is held at zero while the flush lasts.
+    // write side's count also jumps to zero at an ADC reset, which is not a
+    // Gray step, so the change is held one cycle longer than it takes the
+    // flush level to show, and is dropped while the flush lasts.
     logic [3:0] drop_gray_sync;
     logic [3:0] drop_seen;
     logic [3:0] drop_previous;
     logic [3:0] drop_step;
+    logic [3:0] drop_settle;
 
     bit_synchronizer #(
         .WIDTH (4)
@@ -232,10 +234,12 @@ module chan_sample_fifo #(
     always_ff @(posedge read_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
             drop_previous <= 4'd0;
+            drop_settle <= 4'd0;
             drop_step <= 4'd0;
         end else begin
             drop_previous <= drop_seen;
-            drop_step <= flush ? 4'd0 : drop_seen - drop_previous;
+            drop_settle <= flush ? 4'd0 : drop_seen - drop_previous;
+            drop_step <= flush ? 4'd0 : drop_settle;
         end
     end
 
