@@ -132,7 +132,7 @@ Register port
 
 The register port is a four-phase handshake in the cfg_clk domain. The processor raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in clk_core and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The processor then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low. Since there is one request at a time, two register accesses never meet. A write and a hardware update of the same register in the same cycle are resolved per register in the register tables below.
 
-An access takes about 2 cfg_clk cycles to reach the core, 2 clk_core cycles there (4 for a channel register), and 2 cfg_clk cycles back. The first cycle after ``reg_ack`` has fallen may already carry the next request.
+An access takes about 2 cfg_clk cycles and 1 clk_core cycle to reach the core, 2 clk_core cycles there (4 for a channel register), and 2 cfg_clk cycles back. The first cycle after ``reg_ack`` has fallen may already carry the next request.
 
 Addresses are word addresses. ``reg_addr[15:12] = 0`` selects the top registers, and ``reg_addr[15:12] = 1`` with ``reg_addr[11:8] = N`` (0 to 3) selects channel N. Within either space ``reg_addr[7:0]`` is the register number. Any other address, and a register number that is not listed, reads as 0, ignores writes and is acknowledged as usual. Bits outside the listed fields read 0 and ignore writes.
 
@@ -304,13 +304,13 @@ Each domain has its own reset pin. A reset is asserted asynchronously and releas
      - seen at the other side
    * - ``core_rst_n``
      - all clk_core logic of the top and the channels, each channel's FIFO on both sides, and the clk_core side of the register port
-     - ``row_valid`` and ``spec_valid`` low, ``tile_ready`` low, ``synth_req`` low. A register request is held pending without ``reg_ack``; the cfg_clk side drops an acknowledge that it has not yet given and takes a request that is still high again after the reset, so an access can be performed twice (no register has a read side effect). ADC words are dropped.
+     - ``row_valid`` and ``spec_valid`` low, ``tile_ready`` low, ``synth_req`` low. A register request is held pending without ``reg_ack``. The cfg_clk side sees the reset 2 or 3 cfg_clk cycles after the pin falls. It drops an acknowledge that it has not given by then and takes a request that is still high again after the reset, so an access can be performed twice (no register has a read side effect). An acknowledge given in those first cycles belongs to an access performed before the reset, with that access's read data, and a write that it acknowledges has since been cleared by the reset. ADC words are dropped. After the reset the FIFO takes words from the fourth clk_core cycle on, before which no ADC word can arrive.
    * - ``cfg_rst_n``
      - the cfg_clk side of the register port
      - ``reg_ack`` low and requests ignored during the reset. A request already taken by clk_core completes there with its own address and data, and is not acknowledged.
    * - ``adcN_rst_n``
      - channel N's ADC capture and the FIFO on both sides
-     - channel N's descriptors are retired at once as missed traces, an active trace is cut and treated as missed, and the row of the step in progress is counted once in ``MARKED_ROWS``. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
+     - the core side sees the reset 2 or 3 clk_core cycles after the pin falls. From that cycle on, channel N's descriptors are retired as missed traces, an active trace is cut and treated as missed, the row of the step in progress is counted once in ``MARKED_ROWS``, and the words still in the FIFO are discarded. The words that reached the trace before the cut are kept whole. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
 
 While the logic behind a port is in reset the port accepts nothing. Register requests wait, stream beats are neither sent nor taken, and ADC samples are dropped. The first cycle after a reset ends may carry an access; it is taken once the internal reset has ended.
 

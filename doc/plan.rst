@@ -98,7 +98,9 @@ ADC capture and sample FIFO
 
 The capture unit writes one word every ADC cycle, laid out as ``{count[1:0], ovr[1:0], data[27:0]}``. The count is the channel's 2-bit Gray trigger count. It is kept in a clk_core flop in ``chan_trace_ctrl`` and crosses into the ADC domain through one ``bit_synchronizer`` a bit. After the ADC domain leaves reset the capture unit writes nothing for four ADC cycles, so that this synchronizer holds a settled count before the first word.
 
-The FIFO stores ``FIFO_DEPTH`` words in flops, with one ``clock_gate`` per entry on the write clock. Both pointers are Gray coded and cross through ``bit_synchronizer`` chains. The read side has no ready input. It hands over one word in every cycle in which it holds one, and ``chan_trace_ctrl`` takes it. Dropped words are counted on the write side in a Gray-coded counter that crosses to clk_core and feeds ``DROPPED_WORDS``.
+The FIFO stores ``FIFO_DEPTH`` words in flops, with one ``clock_gate`` per entry on the write clock. Both pointers are Gray coded and cross through ``bit_synchronizer`` chains. The read side has no ready input. It hands over one word in every cycle in which it holds one, two cycles after the word leaves storage, and ``chan_trace_ctrl`` takes it. Dropped words are counted on the write side in a Gray-coded counter that crosses to clk_core and feeds ``DROPPED_WORDS``.
+
+The read side is cleared only by the core reset. An ADC reset reaches it as a level through ``u_adc_state_sync``, a two-flop ``bit_synchronizer`` in clk_core that the core reset sets to "ADC side in reset". While that level is high the read side flushes itself on clock edges: pointers, select and output go back to their reset values, and the drop count's change is held at zero. The ADC reset clears the storage and the write pointer at once, and the write pointer's jump to zero is not a Gray step, so a word read in the two or three cycles before the level shows can be torn. The two settling registers between the read multiplexer and the output hold every such word until the flush discards it, and the drop count's change waits one cycle longer than the level for the same reason. A word from the FIFO therefore never changes a register of trace control, the binner or the channel registers in the middle of a cycle.
 
 Since clk_core drains words faster than the ADC writes them, the FIFO only holds the words in flight through the two pointer crossings. A written word is seen by the read side within three core cycles (26 ns), and the read of it is seen by the write side within three ADC cycles (37.5 ns). With one read cycle that is about 72 ns, so the write side sees at most about six words. Eight entries is therefore the least that never drops a word at the rated clocks. ``FIFO_DEPTH`` must be a power of two for the Gray pointers, and the specification allows 8 to 32. It is 16, as first planned, which leaves more than twice the crossing's round trip. Each entry costs about 2,600 um2 (32 scan flops of 63.5 um2, the entry's clock gate and its part of the read multiplexer), so 16 entries take about 42,000 um2.
 
@@ -107,7 +109,7 @@ The read side keeps a one-hot copy of the read pointer, which rotates with it, a
 Trace control and binning
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trace control turns the trigger port into descriptors and matches them to FIFO words by trigger count, as specified in Mbabane-SACC interface, Trigger alignment. Every word read from the FIFO goes to the binner one cycle later, split into its earlier and later sample. The first word of a trace comes with a start flag and the trace's parameters (bin select, range offset, first flag, pump state and buffer), which the binner latches. Trace control also cuts an active trace at once when the ADC domain enters reset. The binner's ``trace_active`` falls in the cycle in which the trace takes its last word, so that trace control can retire the descriptor and, for the last trace of a step, hand the buffer to the readout once both lanes are idle. A count change in the very next word can already start the next trace.
+Trace control turns the trigger port into descriptors and matches them to FIFO words by trigger count, as specified in Mbabane-SACC interface, Trigger alignment. Every word read from the FIFO goes to the binner one cycle later, split into its earlier and later sample. The first word of a trace comes with a start flag and the trace's parameters (bin select, range offset, first flag, pump state and buffer), which the binner latches. Trace control also cuts an active trace in the cycle in which ``u_adc_state_sync`` shows that the ADC domain is in reset, the same cycle in which the FIFO starts its flush. The binner's ``trace_active`` falls in the cycle in which the trace takes its last word, so that trace control can retire the descriptor and, for the last trace of a step, hand the buffer to the readout once both lanes are idle. A count change in the very next word can already start the next trace.
 
 Position k of a row is kept in lane k mod 2 at address k/2 of that lane's bank for the current buffer. The numbering of samples and positions is the one in Mbabane-SACC interface, Accumulation. For an odd range offset the binner holds one sample back, so that the samples of one bin are always added together. The lanes then see this pattern:
 
@@ -179,7 +181,7 @@ The readout starts when trace control hands it a finished buffer, with the step 
 
 Each sum becomes ``sat16((sum + r) >>> READOUT_SHIFT)``, where r is 2 to the power (``READOUT_SHIFT`` - 1), or 0 for a shift of 0. It is computed in 33 bits, so the rounding never overflows. The shift, the rounding and the saturation take one pipeline stage each. The rounded value is registered with a flag that says whether it fits in 16 bits, and the saturation is then a 2:1 select in front of the output FIFO. In one stage, rounding and saturation missed setup by 0.76 ns at 120 endpoints in the first full sign-off run (``u_readout/even_scaled[1]`` to ``queue_lower[7]``). The shift amount and the empty-row flag are loaded when the row starts and hold for the whole row, while the first read data reach the scaled registers four cycles later. The path from these two settings through the shifter to the scaled registers therefore has two cycles in the functional constraints, and an assertion in ``chan_readout`` checks in every bench run that neither setting changed in the cycle before a load of the scaled registers. Without it the path missed setup by 0.809 ns in run R3, where the shifter's select lines were buffered across the west strip to cells in both lane bands. With a shift of 4, a sum of 1,000 gives 63 and a sum of -1,000 gives -62, since -62.5 rounds up. A sum of 2^31 - 1 saturates to 32,767 at any shift up to 16.
 
-Beats go into a small output FIFO of four beats, and reads are only started when the FIFO has room for all that is in flight. The row port uses credits instead of valid/ready, as specified in Mbabane-SACC interface, Row port of sacc_channel.
+Beats go into an output queue of four beats, and the reads of a beat start only when the queue has room for it and for every beat already read. A beat takes about six cycles from its first read to the queue, so at one beat every two cycles about three beats are on their way and the queue has one beat of slack. The loop from a credit through the queue to the next read therefore has no spare cycle, and the readout keeps its rate of 512 cycles a row only while the top gives a credit in every cycle in which the queue could send. The row port uses credits instead of valid/ready, as specified in Mbabane-SACC interface, Row port of sacc_channel.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -215,14 +217,20 @@ Top level
 Register port
 ~~~~~~~~~~~~~
 
-The cfg_clk side of ``top_cfg_port`` takes a request into held words and raises a request level, which crosses into clk_core through a ``bit_synchronizer``. The core side copies the held address, direction and data in the first cycle in which the synchronized level shows, performs the access, and raises an acknowledge level that comes back the same way with the read data held beside it. These held words have no reset, because they are read only while the request or acknowledge that qualifies them is up. A reset therefore never changes them under the other side, which is the case described in Mbabane-SACC interface, Resets.
+The cfg_clk side of ``top_cfg_port`` takes a request into held words and raises a request level, which crosses into clk_core through a ``bit_synchronizer``. The core side copies the held address, direction and data once the synchronized level has shown for two cycles, performs the access, and raises an acknowledge level that comes back the same way with the read data held beside it. The held words and the read data have no reset, because they are read only while the request or acknowledge that qualifies them is up, so a reset never changes them under the other side.
+
+Each side sees the other side's reset only as a level, through a ``bit_synchronizer`` that its own reset clears (``u_cfg_state_sync`` in clk_core, ``u_core_state_sync`` in cfg_clk). The enables that copy a transfer, on either side, therefore change only on clock edges, and a reset of one side can never take a copy half-way. The price is that a side learns of the other side's reset two or three of its own cycles late. An access that the core side has copied before a cfg reset completes with its own words, and an acknowledge that had crossed before a core reset can still be given in the first two or three cfg_clk cycles of that reset. The cases are specified in Mbabane-SACC interface, Resets.
+
+Three details keep the held words whole around a cfg reset. The acknowledge synchronizer has no reset, so after a cfg reset it still shows the acknowledge of an earlier request and no new request is taken until that level has fallen. The held words load only while no request, acknowledge or request of the last two cycles is up, so they are not replaced while the core side may still copy them. And since a cfg reset can cut the request level to a pulse shorter than a core cycle, the core side takes only a request that it has seen in two cycles in a row.
 
 Sequencer and row arbiter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer follows Mbabane-SACC interface, Sequencer and synthesizer handshake. It starts a step only when all four channels report ``chan_free``, and a trigger only when none reports ``chan_busy``. The trigger goes to all four channels in the same cycle from the top's port registers.
 
-The row arbiter keeps a four-beat buffer for each channel and gives the channel a credit only while that buffer can hold every beat its outstanding credits may still bring. It sends one channel's segment of eight beats at a time, takes the channels with data in round-robin order, and adds ``row_chan``. While one segment leaves, the other channels fill their buffers.
+The row arbiter keeps a four-beat buffer for each channel behind the channel's input register. A credit given in cycle c brings its beat into the input register in cycle c+3, so the credit for the next cycle is given when the beats that the buffer will hold then, after this cycle's input and pop, and the credits of the last three cycles leave room. A credit that the channel did not use frees its place as soon as the input register shows no beat for it. A beat can leave straight from the input register when its buffer is empty.
+
+The output sends one channel's segment of eight beats at a time, takes the channels in round-robin order, and adds ``row_chan``. A segment starts in the cycle in which its channel is chosen. While one segment leaves, the other channels fill their buffers, and the readout's queue fills behind a full buffer, so the next channel holds all eight beats of its segment when its turn comes. The first segment of a row waits until four of its beats are held, for the same reason. Waiting before later segments would hold back the credits of a lone row, whose readout needs one in every cycle in which its queue could send (see Readout). With ``row_ready`` held high, the four rows of a step leave in 1,024 cycles from the first beat to the last, and a lone row in 506 (bench, ``+test=tiles``).
 
 Corner turn
 ~~~~~~~~~~~
@@ -371,17 +379,16 @@ In ``shift`` mode the adc_clk and cfg_clk sinks become clk_core sinks, and the i
 Resets
 ------
 
-Each domain has its own reset pin (``core_rst_n``, ``cfg_rst_n``, ``adcN_rst_n``), asserted asynchronously and released through a ``reset_synchronizer`` in each domain that it reaches. The partitions synchronize their own resets. In a channel there are three:
+Each domain has its own reset pin (``core_rst_n``, ``cfg_rst_n``, ``adcN_rst_n``), asserted asynchronously and released through a ``reset_synchronizer`` in each domain that it reaches. The partitions synchronize their own resets. In a channel there are two:
 
 ===================  ================  ===============================  ====================================================
 instance             clock             asserted by                      resets
 ===================  ================  ===============================  ====================================================
-``u_core_rst_sync``  clk_core          ``core_rst_n``                   every clk_core flop except the FIFO read side
+``u_core_rst_sync``  clk_core          ``core_rst_n``                   every clk_core flop
 ``u_adc_rst_sync``   ADC domain clock  ``adc_rst_n`` or ``core_rst_n``  capture and FIFO write side
-``u_fifo_rst_sync``  clk_core          ``adc_rst_n`` or ``core_rst_n``  FIFO read side, also telling trace control that the ADC side is in reset
 ===================  ================  ===============================  ====================================================
 
-An ADC reset thus flushes the FIFO from both sides at once. What each reset clears, what the other side sees, and each reset's minimum length are specified in Mbabane-SACC interface, Resets. With ``test_mode`` at 1 each synchronizer passes its pin straight through and the pins are held inactive, so a bit shifted through a synchronizer's flops never resets a domain.
+An ADC reset clears the FIFO's write side at once and flushes its read side two or three clk_core cycles later, when ``u_adc_state_sync`` shows the reset (see ADC capture and sample FIFO). No register of one reset feeds a register of the same clock that another reset clears asynchronously, except where ``make reset-domains`` gives the written reason (Verification, Reset domains). What each reset clears, what the other side sees, and each reset's minimum length are specified in Mbabane-SACC interface, Resets. With ``test_mode`` at 1 each synchronizer passes its pin straight through and the pins are held inactive, so a bit shifted through a synchronizer's flops never resets a domain.
 
 Modes and scan
 --------------

@@ -17,7 +17,7 @@ Each run is one entry of the bench's plusargs, and all twelve together take abou
    * - ``+test=workload``
      - a full 64-step sweep with two traces a step in all four channels and 190 tiles back to back at the real clock periods; every row and spectrum checked; the activity for power
    * - ``+test=tiles``
-     - five directed tiles back to back with ``spec_ready`` high; prints ``FIGURE spectrum_cycles``
+     - five directed tiles back to back with ``spec_ready`` high; prints ``FIGURE spectrum_cycles``. Then, with ``row_ready`` held high and ``TRACES_PER_STEP`` at 1, one step whose four rows are ready together and one whose rows do not overlap (``RANGE_OFFSET`` 0, 4,000, 8,000 and 12,000 in channels 0 to 3); prints ``FIGURE row_cycles_four`` and ``row_cycles_lone``
    * - ``+test=bins``
      - bins 1, 2, 4 and 8 at odd range offsets, steps of one, two and three traces, pump-on and pump-off, first traces at bins 4 and 8; rows equal to the model's directed cases
    * - ``+test=saturation``
@@ -33,7 +33,7 @@ Each run is one entry of the bench's plusargs, and all twelve together take abou
    * - ``+test=crossing``
      - a minimum-length ADC reset moved one ADC cycle a step across the trigger crossing, then a trigger interval shorter than the trace
    * - ``+test=cfg_reset``
-     - ``cfg_rst_n`` and ``core_rst_n`` in each of 24 core cycles of a register write and of a read
+     - ``cfg_rst_n`` and ``core_rst_n`` in each of 24 core cycles of a register write and of a read. An acknowledge that rises in the first three cfg_clk cycles of a core reset counts as given before the reset, since the cfg side sees the reset through a synchronizer (Mbabane-SACC interface, Resets)
    * - ``+test=registers``
      - the register map, reset values, unmapped addresses, write-to-clear counters, the sequencer's holdoff before a new step, a continuous sweep across step 63 with ``TRACES_PER_STEP`` at 0 while every ADC is held in reset with its clock stopped, and a test-mode phase in which clk_core clocks every domain with the ADC clocks and cfg_clk stopped
 
@@ -47,9 +47,13 @@ figure                             value   limit           run
 =================================  ======  ==============  ===========================
 ``channel_samples_per_cycle``      2.0     at least 2.0    ``+test=overflow``
 ``spectrum_cycles``                16.0    at most 16.0    ``+test=tiles``
+``row_cycles_four``                1,024   at most 1,024   ``+test=tiles``
+``row_cycles_lone``                506     at most 512     ``+test=tiles``
 =================================  ======  ==============  ===========================
 
 The samples figure counts ``DROPPED_WORDS`` only with the ADC clocks stopped and the FIFO drained, over two windows that start and end at the same clk_core phase, and takes the difference of the windows, over which the FIFO stays full. That leaves no error at the window's edges.
+
+The two row figures count clk_core cycles from the edge that takes the first beat to the edge that takes the last, the four rows of a step together and each lone row alone, against the plan's 1,024 and 512 cycles (Mbabane-SACC design plan, Data flow and throughput). The row arbiter before its repair gave 1,284 and 601 in this run (the bench at commit 281d60a, with the arbiter of release 1.2).
 
 Mutants
 -------
@@ -81,6 +85,13 @@ The sign-off command's mutant check on the frozen RTL (``build/ci/signoff_*``, a
 
 The channel's survivor in that run was the ADC start-up count compared against 2 instead of 3. It lets the capture unit write one ADC cycle early after an ADC reset, so the samples of the fifth adc_clk edge after the pin rises reach the FIFO. The ADC domain leaves reset on the second edge after the pin rises (Mbabane-SACC design plan, Wrappers), and the capture unit then writes nothing for four ADC cycles (Mbabane-SACC design plan, ADC capture and sample FIFO), so those samples must never be read. ``+test=adc_reset`` now sets both overrange flags of channel 0 on every sample from the reset's first edge to the fifth edge after the pin rises, and one flag on the tenth edge, which is counted even after the latest release that Mbabane-SACC interface, Resets allows. ``OVERRANGE_SAMPLES`` must then read exactly 1. In the sign-off command's bench check on the channel (``--only lock,design,bench``) every run passes on the RTL, and with this mutant edited into a copy of the RTL ``+test=adc_reset`` fails with ``OVERRANGE_SAMPLES`` at 3. The mutant check, run again with this test on the frozen RTL, caught it with the other 29.
 
+Reset domains
+-------------
+
+Zero-delay simulation cannot show a reset that is asserted asynchronously in the middle of a cycle on registers whose outputs feed registers of another reset in the same clock, because there every register sees the clear at once. ``make reset-domains LEVEL=...`` therefore reads the synthesized netlist in ``func``, with ``test_mode`` and ``scan_en`` at 0, traces every register's clock and asynchronous clear to the ports through the kit's Liberty functions and through the synchronizer flops, and lists each register that a reset clears asynchronously and whose output reaches, through logic alone, the data of a register, a clock gate's enable or an SRAM input of the same clock that this reset does not clear. At the top it links the channel's netlist in, so it sees through the partitions. Each entry needs a written reason in ``scripts/checks/reset_domains_LEVEL.txt``, and the check fails on an entry without one, on a reason that matches nothing, on a line it cannot parse and on a cell it cannot classify. Its bad case (``tests/cases/checks/reset_sync_enable*``, in ``make test-checks``) is a reset synchronizer's output in the enable of an unreset register.
+
+On the RTL of release 1.2 the check failed at both levels: in the channel 59 groups of 324 entries without a reason, the FIFO read side cleared by ``adc_rst_n`` into trace control and the channel registers, and at the top the same in each channel plus the register port's cross-side synchronizers (``cfg_rst_n`` into the core side's access words, ``core_rst_n`` into the cfg side's acknowledge and read data). The entries that remain on the current RTL are those of the reasons files: accesses to the lanes' and the corner turn's SRAMs cut by a core reset, whose contents are written again before they are read after that reset, and unreset data registers read only under a valid or an acknowledge that the same reset clears.
+
 Known weaknesses
 ----------------
 
@@ -90,6 +101,8 @@ Known weaknesses
 - The point where an ADC reset cuts a later trace is searched over 40 words, since the specification gives no exact figure, and ``MISSED_TRACES`` is checked as a range where a reset starts or ends near a trace.
 - The test-mode phase uses a fixed ADC word for each channel, so it shows the clock and reset paths but not word-by-word alignment in test mode.
 - The synthesizer acknowledge delay is fixed in each run.
+- The race of a reset against a transfer between clock domains is checked in the netlist (``make reset-domains``), not in simulation, where a reset never lands between two registers' clock edges.
+- The row figures are measured in one run at one seed, with the four rows ready within a few cycles of each other.
 - The 32-bit saturation is exercised only by the model's own tests, since no run can reach it.
 
 Coverage

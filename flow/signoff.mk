@@ -89,6 +89,7 @@ signoff:
 	    step clock_tree_sacc_channel "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
 	    step hold_by_domain_sacc_channel "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
 	    step utilization_sacc_channel "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_channel ODB=$(CHANNEL_FINAL).odb; \
+	    step reset_domains_sacc_channel "" $(SIGNOFF_MAKE) reset-domains LEVEL=sacc_channel; \
 	} & channel=$$!; \
 	step synth_sacc_top "views_sacc_channel" $(SIGNOFF_MAKE) synth-top; \
 	step place_sacc_top "synth_sacc_top" $(SIGNOFF_MAKE) place-top; \
@@ -104,6 +105,7 @@ signoff:
 	step tm2_spacing "" $(SIGNOFF_MAKE) tm2-spacing TM2_INPUT=$(TOP_FINAL).gds; \
 	step hold_by_domain_sacc_top "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
 	step utilization_sacc_top "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
+	step reset_domains_sacc_top "" $(SIGNOFF_MAKE) reset-domains LEVEL=sacc_top; \
 	step four_state "" $(SIGNOFF_MAKE) four-state; \
 	step flat_timing "" $(SIGNOFF_MAKE) flat-timing TOP_ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
 	step bad_cases "" $(SIGNOFF_MAKE) -k test-floorplan-check test-checks test-utilization test-eco-check

@@ -34,6 +34,8 @@ step place_sacc_channel make --no-print-directory place-channel NUM_CORES=$cores
 step early_sacc_channel signoff run signoff/sacc_channel.toml --early build/flow/sacc_channel/results/ihp-sg13g2/sacc_channel/base/3_place.odb -j 4 --out build/ci/early_sacc_channel
 step synth_sacc_top make --no-print-directory synth-top NUM_CORES=$cores CHANNEL_VIEW_STAGE=placed
 step early_sacc_top signoff run signoff/sacc_top.toml --early build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v -j 4 --out build/ci/early_sacc_top
+step reset_domains_sacc_channel make --no-print-directory reset-domains LEVEL=sacc_channel
+step reset_domains_sacc_top make --no-print-directory reset-domains LEVEL=sacc_top
 wait
 
 passed=0
