@@ -40,8 +40,8 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - DR-6
      - ``cfg_rst_n`` cleared the held address and data while clk_core was taking them, so a wrong register could be written. ``core_rst_n`` could corrupt read data in the same way.
      - medium
-     - Held words have no reset and are copied in the first cycle that the synchronizer shows the request or acknowledge. A request taken before a cfg reset completes but is not acknowledged.
-     - ``+test=cfg_reset``: each of the two resets asserted in each of 24 core cycles of a write and of a read.
+     - Held words and read data have no reset. Each side sees the other side's reset only as a level through a synchronizer cleared by its own reset, so the enables that copy a transfer change only on clock edges (RD-2). A request taken before a cfg reset completes with its own words but is not acknowledged.
+     - ``+test=cfg_reset``: each of the two resets asserted in each of 24 core cycles of a write and of a read. ``make reset-domains`` for a reset that lands between two registers' edges, which zero-delay simulation cannot show.
    * - DR-7
      - Spectra left in position pairs, interleaved beat by beat, so each spectrum spread over 31 cycles.
      - medium
@@ -145,8 +145,8 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-3
      - With the rounding registered, a beat's first read is 8 cycles ahead of its pop, which is exactly four beats of two reads, so the four-beat output FIFO has no spare cycle. A channel alone with bursty credits slows down: a row takes 2,079 cycles instead of 1,719 with ``row_ready`` high for 10 cycles in every 40.
      - low
-     - None. The specification gives no per-channel rate under bursty credits, and behind the row arbiter eight rows of four channels took 10,264 cycles against 10,262 before, at 100% output ready, and the same at 90% and 70%.
-     - No test. The figures come from a simulation of the readout and the row arbiter made for this reading, outside the project.
+     - The queue stays at four beats. The row arbiter gives a credit in every cycle in which the queue could send, so the queue's loop sets no rate of its own (RD-3).
+     - ``+test=tiles``: a lone row must leave in at most 512 cycles with ``row_ready`` high (506).
    * - RF-4
      - In run R3 the 90.19 um north band has 70,442 um2 of rows and 61,906 um2 of cells (87.9%), and about 960 cells of its units stand below it (439 of trace control, 438 of the binner, 83 of the FIFO), so their nets climb the west strip. The south band is 83.3% full and the lane bands 62 to 64%.
      - high
@@ -189,6 +189,38 @@ Checked and found sound in the first readings: the corner-turn bank mapping with
 Checked and found sound in the reading of the floorplan change: the 2:1 die and its 439 um strip, channel widths of 29.6 and 29.76 um on whole tracks, the pin counts on the new edges, the strip's fill of about 39% outside the SRAM row, the port budgets over the longer distances (the trigger to u_chan3 needs about 3.4 ns of buffered wire of the 7.4 ns left), the ADC window without a port buffer (hold stays positive up to about 1.16 ns of clock insertion), the power grid's drop per strap, and the hold-buffer budgets. The sign-off command still asks for a buffer at every port, so the ADC ports got their buffers back (run TR2), and hold at them is met through the channel's own hold cells (RF-6).
 
 Checked and found sound in the reading of the freeze changes: FIFO order, drops and their count, the full boundary, pointer and select wrap and resets in mid-traffic at 8, 16 and 32 entries and at ADC clocks faster than clk_core; the select assertion, which fires on a forced wrong select; the readout's values against ``sat16((sum + r) >>> READOUT_SHIFT)`` at shifts 0, 31 and random, with the extreme sums; ``row_valid`` only two cycles after a credit; ``readout_active`` and ``chan_free`` against the last beat; and no unknown value on the new registers after reset.
+
+Reset domains and the row stream
+--------------------------------
+
+Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RD-1
+     - ``adc0_rst_n`` falls just before the clk_core edge that ends a cycle in which the FIFO's read side holds a word. The FIFO's own reset synchronizer cleared ``read_valid``, ``read_word`` and the drop change at once, part-way through the cycle, and 114 flops in 31 registers of trace control and the channel registers (``make reset-domains`` on release 1.2's netlist), which only the core reset clears, each took the old or the cleared value by its own path. A torn sample could reach the row, a descriptor could be removed while no trace started (never retired, its step never complete, its row never sent), and ``DROPPED_WORDS`` and ``OVERRANGE_SAMPLES`` could add partly cleared increments.
+     - high
+     - The FIFO's read side is cleared only by the core reset. The ADC reset reaches clk_core as a level through ``u_adc_state_sync``, which the core reset clears, and the read side flushes on clock edges while it shows. Two settling registers hold every word read before the level shows until the flush discards it, since the storage and the write pointer are cleared at once. Trace control cuts the trace in the same cycle.
+     - ``make reset-domains LEVEL=sacc_channel`` (it failed on release 1.2's netlist with 59 groups of entries and passes on the repaired one); ``+test=adc_reset`` and ``+test=crossing`` for the cut, the retired descriptors and the marked row.
+   * - RD-2
+     - ``cfg_rst_n`` falls just before the clk_core edge on which ``take_access`` copies a write to ``RANGE_OFFSET``. The core side's copy of the cfg reset fell at once inside ``take_access``, which enables the 49 unreset access flops, so an address and data mixed from two accesses could be written to a register that the processor never addressed. In the same way ``core_rst_n`` cleared the cfg side's ``core_ready`` and acknowledge synchronizer at once, so ``reg_ack`` could rise with the previous read's data.
+     - high
+     - Each side sees the other side's reset as a level through a ``bit_synchronizer`` that its own reset clears. The acknowledge synchronizer has no reset, the held words load only after two cycles with no request, and the core side takes a request only once it has shown in two cycles in a row. An acknowledge that had crossed before a core reset can still be given in the reset's first 2 or 3 cfg_clk cycles, with that access's own data (Mbabane-SACC interface, Resets).
+     - ``make reset-domains LEVEL=sacc_top`` (release 1.2's netlist failed on these groups; the repaired one passes); ``+test=cfg_reset``.
+   * - RD-3
+     - Four rows ready together with ``row_ready`` high took 1,284 cycles from the first beat to the last, against the plan's 1,024, and a lone row 601 against 512. The arbiter kept a credit counted for four cycles even when the channel did not use it, took no account of the cycle's own pop, let a beat leave only from the buffer, and spent a cycle choosing each segment, so every segment after the first left as four beats, two idle cycles and four beats.
+     - medium
+     - The credit for the next cycle counts the buffer after this cycle's input and pop and the credits of the last three cycles, and a lapsed credit frees its place at once. A beat can leave from the input register, a segment starts in the cycle its channel is chosen, and the first segment of a row waits for four held beats. The buffer stays at four beats a channel.
+     - ``+test=tiles``: ``FIGURE row_cycles_four`` at most 1,024 (1,024) and ``row_cycles_lone`` at most 512 (506).
+
+Checked in the reading of the repairs: that no other register of the RTL is cleared by one reset and read by a register of another in the same clock (``make reset-domains`` lists every such entry, and each that remains has a written reason: SRAM accesses cut by the core reset, and unreset data read only under a valid or an acknowledge that the same reset clears); that the drop count, which also jumps at an ADC reset, waits one cycle longer than the flush level; that every bench run passes on the repaired RTL at both levels; and that the row arbiter's assertions (a beat without a credit, a full buffer, a segment started inside its eight beats) hold in every run.
 
 ECO readiness
 -------------
