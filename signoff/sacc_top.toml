@@ -17,17 +17,22 @@ synth = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/base/1_2_yosys.v"
 odb = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/$flow_variant/6_final.odb"
 gds = "build/flow/sacc_top/results/ihp-sg13g2/sacc_top/$flow_variant/6_final.gds"
 
-# Release 1.2's own goals: release 1.1's cell area and power (run TR10:
-# 507,858 um2 and 131.5 mW at the typical corner), grown by no more than the
-# spares' own area (16 clusters of 290.3 um2) and leakage (55 nW, below the
-# figure's last digit).
+# The project's own goals. Release 1.2 allowed release 1.1's cell area and
+# power (run TR10: 507,858 um2 and 131.5 mW at the typical corner) to grow by
+# the spares' own area (16 clusters of 290.3 um2) and leakage (55 nW), giving
+# 512,503 um2 and 131.5 mW. Release 1.3 adds the reset-domain and row-arbiter
+# repairs, whose cost was measured on the synthesized netlists of both RTL
+# states before any layout of the new one (typical corner, activity 0.1 on
+# every net): the top's own cells +8,871 um2 and +0.100 mW, each channel
+# +0.571 mW. The goals grow by exactly that: 521,374 um2 and
+# 131.5 + 0.100 + 4 x 0.571 = 133.88 mW.
 [[goal]]
 figure = "cell_area_um2"
-max = 512503
+max = 521374
 
 [[goal]]
 figure = "power_mw"
-max = 131.5
+max = 133.88
 
 # Corners: the kit's three, and the slow and fast ones again for shift,
 # under the names that give the same library with the same RC (slow with
