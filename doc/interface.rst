@@ -310,7 +310,7 @@ Each domain has its own reset pin. A reset is asserted asynchronously and releas
      - ``reg_ack`` low and requests ignored during the reset. A request already taken by clk_core completes there with its own address and data, and is not acknowledged.
    * - ``adcN_rst_n``
      - channel N's ADC capture and the FIFO on both sides
-     - the core side sees the reset 2 or 3 clk_core cycles after the pin falls. From that cycle on, channel N's descriptors are retired as missed traces, an active trace is cut and treated as missed, the row of the step in progress is counted once in ``MARKED_ROWS``, and the words still in the FIFO are discarded. The words that reached the trace before the cut are kept whole. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
+     - the core side sees the reset 2 or 3 clk_core cycles after the pin falls. From that cycle on, channel N's descriptors are retired as missed traces, an active trace is cut and treated as missed, the row of the step in progress is counted once in ``MARKED_ROWS``, and the words still in the FIFO are discarded. The words that reached the trace before the cut are kept whole. Words dropped on a full FIFO in the last 3 clk_core cycles before the cut may be missing from ``DROPPED_WORDS``. The channel reports ``chan_busy`` low, so the sequencer and the other channels go on. After the pin rises the ADC side writes nothing for 4 adc_clk cycles while the trigger count synchronizer refills, and the core side keeps retiring descriptors until the first word arrives. That word's count is the reference and starts no trace.
 
 While the logic behind a port is in reset the port accepts nothing. Register requests wait, stream beats are neither sent nor taken, and ADC samples are dropped. The first cycle after a reset ends may carry an access; it is taken once the internal reset has ended.
 

@@ -708,7 +708,18 @@ The first estimate of 15,000 top cells was made from the logic alone, without th
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. The last changes were the two channel changes that the first full sign-off run asked for, each given with its report line above: ``FIFO_DEPTH`` 16 with a one-hot read select, and the registered rounding in the readout. From here on, a change of function or timing is made as an ECO, with the RTL and its tests patched from ``eco/`` on a copy, so that the frozen design still rebuilds.
+The RTL was frozen after the two channel changes that the first full sign-off run asked for, each given with its report line above: ``FIFO_DEPTH`` 16 with a one-hot read select, and the registered rounding in the readout. A change of function or timing is made as an ECO where a metal-only change can carry it, with the RTL and its tests patched from ``eco/`` on a copy, so that the frozen design still rebuilds.
+
+Release 1.3 changes the RTL of both levels for the repairs of the design review's rows RD-1 to RD-3: the sample FIFO's read side and the ADC reset level in the channel, and the register port, ``access_rdata``'s enable in ``top_csr`` and the row arbiter at the top. They add registers and logic that no set of spares holds, so both levels were laid out again instead. The repairs' cost was measured on the synthesized netlists of release 1.2's and release 1.3's RTL, before the new layout, with one OpenROAD script at the typical corner and an activity of 0.1 on every net (estimate: no tree, no wires):
+
+=============  ================  ================  ====================
+level          cell area         power             most of it in
+=============  ================  ================  ====================
+channel        +3,453 um2        +0.571 mW         ``u_sample_fifo``
+top, own       +8,871 um2        +0.100 mW         ``u_row_arbiter``
+=============  ================  ================  ====================
+
+The top's goals grow by that and no more: 521,374 um2 of cells and 131.5 + 0.100 + 4 x 0.571 = 133.88 mW.
 
 Release 1.2 changes ``top_csr`` once more, for the revision field of ``BLOCK_ID`` (see ECO readiness). The change is made in the RTL and not as an ECO, because an ECO can add no cell and the field needs two tie cells a bit in the base layers, which release 1.2 redoes for the spares anyway. ``BLOCK_ID`` still reads 0x5ACC0001, and the locked testbench passes unchanged.
 
