@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Band heights from south to north, in um; the SRAM column fills the rest.
 export WEST_STRIP_WIDTH = 115
 export SOUTH_BAND_HEIGHT = 120
-export LANE_BAND_HEIGHT = 70
+export LANE_BAND_HEIGHT = 65
 export SRAM_BACK_GAP = 10
 export MACRO_KEEPOUT = 4
 # Cells over the core outside the SRAMs, as the floorplan check counts them

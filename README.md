@@ -54,11 +54,11 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make cts-top`, `make grt-top`, `make route-top`, `make gds-top` | the top's later stages |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
 | `make handoff` | routed database, GDS, LEF, Liberty of each mode and corner, netlist, SPEF of each corner and SDC of each mode for both levels in `build/handoff`, with a manifest of sizes and checksums |
-| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization` | the project's own checks, each with `LEVEL=sacc_channel` or `LEVEL=sacc_top` where it applies |
+| `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization`, `make reset-domains` | the project's own checks, each with `LEVEL=sacc_channel` or `LEVEL=sacc_top` where it applies |
 | `make cell-kinds`, `make hold-breakdown`, `make port-budgets`, `make pin-summary`, `make view-figures` | reports: placed cells by kind, hold cells by the stage that added them and the endpoint that they protect, slack at the ports by group, pins and straps of the hand-off LEF, and the figures of the hand-off Liberty |
 | `make spare-cells` | the spare cells of a level by kind: count, area, use, the farthest distance to each kind, and the clock and reset buffers with a free load near each cluster |
 | `make eco-top ECO=NAME`, `make eco-channel ECO=NAME` | a metal-only ECO: the change list `eco/NAME/LEVEL.tcl` on the level's routed database, rerouting only the touched nets, into the flow variant `eco_NAME`; signed off by `signoff run signoff/LEVEL.toml -D eco=NAME -D flow_variant=eco_NAME` |
-| `make eco-rehearsal` | the rehearsal of a functional metal-only ECO on the routed top, in a patched copy of the repository (not part of the block; `runs/eco_rehearsal.rst`) |
+| `make eco-rehearsal` | the rehearsal of a functional metal-only ECO on release 1.2's routed top, in a patched copy of the repository; it runs at commit 1d675c5, whose RTL its patches and change list follow, and is outside the build and CI (not part of the block; `runs/eco_rehearsal.rst`) |
 | `make test-checks`, `make test-utilization`, `make test-eco-check` | each own check and report failing on its bad input in `tests/cases/checks` (the ECO check's bad case is made from the routed channel) |
 | `signoff run signoff/sacc_top.toml -D decks=full --only drc --out DIR` | the top's DRC with the kit's extra rules as well, which a release run leaves out (about an hour) |
 
