@@ -150,7 +150,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
    * - RF-4
      - In run R3 the 90.19 um north band has 70,442 um2 of rows and 61,906 um2 of cells (87.9%), and about 960 cells of its units stand below it (439 of trace control, 438 of the binner, 83 of the FIFO), so their nets climb the west strip. The south band is 83.3% full and the lane bands 62 to 64%.
      - high
-     - Answered by run R5b. Lane bands of 59 um, which gave the north band 115.7 um, read -0.523 ns of setup after the tree against +0.105 ns at the R3 heights (R5a), because the readout's shifters then lost their room in the lane bands. The heights stay as in R3. The north band's spill into the south band stays too, and every later build routed with no routing or DRC fault (R5a, R6).
+     - Answered by run R5b. Lane bands of 59 um, which gave the north band 115.7 um, read -0.523 ns of setup after the tree against +0.105 ns at the R3 heights (R5a), because the readout's shifters then lost their room in the lane bands. The heights stayed as in R3 up to release 1.2, and every build routed with no routing or DRC fault (R5a, R6). Release 1.3 takes one row from each lane band for the north band (RD-4).
      - Runs R5a and R5b in the run table, and ``scripts/check_floorplan.py`` on every placement.
    * - RF-5
      - Block-wide clk_core skew: the top's own sinks spread over 3.455 to 4.301 ns at global route, and the partitions add 0.263 ns of spread inside, so the spread over every flop is about 1.1 ns against 0.8 ns. The top's stage check and ``make clock-tree`` count each partition only by its pin or its latest flop.
@@ -193,7 +193,7 @@ Checked and found sound in the reading of the freeze changes: FIFO order, drops 
 Reset domains and the row stream
 --------------------------------
 
-Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
+Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layout of the repairs added RD-4. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,11 @@ Three faults of release 1.2's RTL were found by working reset and throughput cas
      - medium
      - The credit for the next cycle counts the buffer after this cycle's input and pop and the credits of the last three cycles, and a lapsed credit frees its place at once. A beat can leave from the input register, a segment starts in the cycle its channel is chosen, and the first segment of a row waits for four held beats. The buffer stays at four beats a channel.
      - ``+test=tiles``: ``FIGURE row_cycles_four`` at most 1,024 (1,024) and ``row_cycles_lone`` at most 512 (506).
+   * - RD-4
+     - With RD-1's two settling registers the channel's north band was 88.4% full after the tree. Timing repair at global route made the legalizer move nine FIFO cells from the band's north-east rows up to 334 um, across the top SRAM into the even lane band, and the incremental route stopped on GRT-0232: over the SRAM the column has no vertical track, and a full route of that database overflowed by 510.
+     - high
+     - Lane bands of 67.51 um in place of 71.29, which gives the north band 97.75 um. A partial placement blockage of 75% over the north band was tried first and stopped detailed placement (DPL-0036).
+     - The channel's global-route stage, which stops on any overflow; its largest move was then 43.7 um.
 
 Checked in the reading of the repairs: that no other register of the RTL is cleared by one reset and read by a register of another in the same clock (``make reset-domains`` lists every such entry, and each that remains has a written reason: SRAM accesses cut by the core reset, and unreset data read only under a valid or an acknowledge that the same reset clears); that the drop count, which also jumps at an ADC reset, waits one cycle longer than the flush level; that every bench run passes on the repaired RTL at both levels; and that the row arbiter's assertions (a beat without a credit, a full buffer, a segment started inside its eight beats) hold in every run.
 

@@ -435,23 +435,23 @@ Every port of a partition except clocks and resets is registered inside the part
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 
-The core is inset 4.8 um from the west edge, 4.96 um from the east edge and 3.78 um (one row) from the north and south edges. A strip of at least 115 um along the west side carries every vertical route, because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally. The SRAM column (685.49 um) stands flush with the east core edge, from x = 129.12 um, and every bank has a 4 um keep-out ring. The floorplan script takes the south band, lane band and gap heights (120, 70 and 10 um) and snaps each SRAM to a row, which gives this stack from north to south:
+The core is inset 4.8 um from the west edge, 4.96 um from the east edge and 3.78 um (one row) from the north and south edges. A strip of at least 115 um along the west side carries every vertical route, because the SRAMs block Metal1 to Metal4 and Metal5 runs horizontally. The SRAM column (685.49 um) stands flush with the east core edge, from x = 129.12 um, and every bank has a 4 um keep-out ring. The floorplan script takes the south band, lane band and gap heights (120, 65 and 10 um) and snaps each SRAM to a row, which gives this stack from north to south:
 
 ===================  ===========  ===========  =====================================================
 row                  height (um)  from y (um)  contents
 ===================  ===========  ===========  =====================================================
-north band           90.19        1,157.21     ADC capture, FIFO, trace control, binner, north pins
-even bank, buffer 0  219.77       937.44       R0, pins down
-even lane band       71.29        866.15       even lane loop and the capture flops of both banks
-even bank, buffer 1  219.77       646.38       MX, pins up
-gap                  10.81        635.57       no cells
-odd bank, buffer 0   219.77       415.80       R0, pins down
-odd lane band        71.29        344.51       odd lane loop and the capture flops of both banks
+north band           97.75        1,149.65     ADC capture, FIFO, trace control, binner, north pins
+even bank, buffer 0  219.77       929.88       R0, pins down
+even lane band       67.51        862.37       even lane loop and the capture flops of both banks
+even bank, buffer 1  219.77       642.60       MX, pins up
+gap                  10.81        631.79       no cells
+odd bank, buffer 0   219.77       412.02       R0, pins down
+odd lane band        67.51        344.51       odd lane loop and the capture flops of both banks
 odd bank, buffer 1   219.77       124.74       MX, pins up
 south band           120.96       3.78         readout, row output, registers, south pins
 ===================  ===========  ===========  =====================================================
 
-The SRAMs take 4 x 219.77 = 879.08 um of the 1,243.62 um core height (329 rows), and the bands and gap take the other 364.54 um. The north band holds the FIFO, whose 512 storage flops alone are about 32,500 um2. At 90.19 um it is too small for its units (review row RF-4): in run R3 its rows are 87.9% full, and about 960 cells of trace control and the binner stand in the lane bands below it.
+The SRAMs take 4 x 219.77 = 879.08 um of the 1,243.62 um core height (329 rows), and the bands and gap take the other 364.54 um. The north band holds the FIFO, whose 512 storage flops alone are about 32,500 um2, and it is the fullest band (review row RF-4). Up to release 1.2 it was 90.19 um tall, with lane bands of 71.29 um. Release 1.3's FIFO has two settling registers more, and at that height the band was 88.4% full after the tree, so the legalizer moved FIFO cells across the top SRAM at global route, whose column has no vertical track (review row RD-4). One row less in each lane band gives the north band two rows more: after the tree it is 84.0% full and the lane bands 58% and 62%. Trace control and the binner still spill into the lane band below it.
 
 The west strip's vertical layers are Metal2 and Metal4, with tracks on the cells' 0.48 um site pitch rather than the platform's 0.42 um. At the minimum width of 115 um that is 239 tracks a layer, 479 in all. As placed, the strip is 124.32 um wide, 259 tracks a layer and 518 in all, of which the via stacks under the three TopMetal1 straps that cross it take about 50. The busiest horizontal line is the one through the lowest bank. It is crossed by the readout's requests and read data for both lanes (43 signals each), about 70 signals between the north and south bands, and the clock branches, about 170 in all. The line through the top bank carries the binner's two contribution buses (31 signals each) in place of the readout's, about 140. So at most 36% of the free tracks are needed (estimate).
 
