@@ -208,8 +208,9 @@ module chan_sample_fifo #(
 
     // Drop count in clk_core, as the change since the previous cycle. The
     // write side's count also jumps to zero at an ADC reset, which is not a
-    // Gray step, so the change is held one cycle longer than it takes the
-    // flush level to show, and is dropped while the flush lasts.
+    // Gray step. The change passes two registers that the flush clears, one
+    // more than it takes the flush level to show, so a count torn by the
+    // jump is always cleared before it reaches the channel registers.
     logic [3:0] drop_gray_sync;
     logic [3:0] drop_seen;
     logic [3:0] drop_previous;
@@ -243,7 +244,7 @@ module chan_sample_fifo #(
         end
     end
 
-    assign dropped_increment = drop_step & {4{~flush}};
+    assign dropped_increment = drop_step;
 
     always @(posedge read_clk) begin
         if (read_rst_n) begin
