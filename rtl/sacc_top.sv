@@ -254,6 +254,7 @@ module sacc_top (
     top_row_arbiter u_row_arbiter (
         .clk            (clk_core),
         .rst_n          (core_rst_n_sync),
+        .scan_en        (scan_en),
         .chan_row_ready (chan_row_ready),
         .chan_row_valid (chan_row_valid),
         .chan_row_data  (chan_row_data),

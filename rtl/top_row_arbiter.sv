@@ -8,6 +8,7 @@
 module top_row_arbiter (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     output logic [3:0]       chan_row_ready,
     input  logic [3:0]       chan_row_valid,
@@ -201,23 +202,39 @@ module top_row_arbiter (
     end
 
     // output register
+    // The beat loads through a clock gate that the pop opens. row_ready comes
+    // late through its port budget, and as the select of 83 word flops it
+    // needed a buffer tree that missed setup by 1.1 ns at global route.
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .scan_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_valid <= 1'b0;
+        end else if (load_output) begin
+            row_valid <= pop;
+        end
+    end
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
             row_data <= '0;
             row_chan <= 2'd0;
             row_step <= 6'd0;
             row_pos <= 10'd0;
             row_last <= 1'b0;
-        end else if (load_output) begin
-            row_valid <= pop;
-            if (pop) begin
-                row_data <= selected_data;
-                row_chan <= grant;
-                row_step <= selected_step;
-                row_pos <= selected_pos;
-                row_last <= selected_last;
-            end
+        end else begin
+            row_data <= selected_data;
+            row_chan <= grant;
+            row_step <= selected_step;
+            row_pos <= selected_pos;
+            row_last <= selected_last;
         end
     end
 
