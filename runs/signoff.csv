@@ -1,21 +1,23 @@
 name,figure,value
 sacc_channel,bench_channel_samples_per_cycle,2
-sacc_channel,bench_cycles,99842
+sacc_channel,bench_cycles,99725
+sacc_channel,bench_row_cycles_four,1024
+sacc_channel,bench_row_cycles_lone,506
 sacc_channel,bench_spectrum_cycles,16
-sacc_channel,cell_area_um2,207226
+sacc_channel,cell_area_um2,211884
 sacc_channel,core_area_um2,1.00763e+06
 sacc_channel,die_area_um2,1.02828e+06
-sacc_channel,excepted_endpoints,248
+sacc_channel,excepted_endpoints,244
 sacc_channel,exceptions,14
-sacc_channel,hold_slack_ns,0.064823
+sacc_channel,hold_slack_ns,0.016125
 sacc_channel,max_delays_ns,8.695
 sacc_channel,multicycles,3
 sacc_channel,period_ns,8.695
-sacc_channel,power_mw,19.7093
-sacc_channel,setup_slack_ns,0.177327
-sacc_channel,synth_cells,8036
-sacc_channel,timed_endpoints,10148
-sacc_channel,wire_length_um,822407
+sacc_channel,power_mw,20.107
+sacc_channel,setup_slack_ns,0.189299
+sacc_channel,synth_cells,8119
+sacc_channel,timed_endpoints,10489
+sacc_channel,wire_length_um,816968
 sacc_top,bench_channel_samples_per_cycle,2
 sacc_top,bench_cycles,99842
 sacc_top,bench_spectrum_cycles,16
