@@ -1,0 +1,87 @@
+Release 1.3: reset-domain and row-stream repairs (SC1, R15 to R17, TR15, TR16)
+===============================================================================
+
+Release 1.3 repairs three faults of release 1.2's RTL (design review rows RD-1 to RD-3) and lays both levels out again. The ADC reset now reaches the channel's clk_core logic as a synchronized level, each side of the register port sees the other side's reset the same way, and the row arbiter carries the plan's row stream. This record gives the checks that failed before the repairs and pass after them, the repairs' cost, and the runs that brought the new layouts to sign-off.
+
+Checks before and after
+-----------------------
+
+``make reset-domains`` lists every register that a reset clears asynchronously and whose output reaches a register of the same clock that this reset does not clear (Verification, Reset domains). On the synthesized netlists of release 1.2's RTL it failed at both levels:
+
+.. code-block:: text
+
+   channel: 116 groups, 633 entries, 59 groups without a reason   (adc_rst_n: FIFO read side into trace control and u_csr)
+   top:     589 groups, 5,197 entries, 254 groups without a reason (the channels' groups, cfg_rst_n into access_*,
+                                                                    core_rst_n into core_ready, u_ack_sync, reg_ack, reg_rdata)
+   reset_domains: FAIL
+
+On the repaired RTL (commit 5bfa7c9 and later, CI's configuration):
+
+.. code-block:: text
+
+   reset_domains: sacc_channel 56 groups, 308 entries, 0 groups without a reason   PASS
+   reset_domains: sacc_top 342 groups, 3812 entries, 0 groups without a reason     PASS
+
+The remaining entries are SRAM accesses cut by the core reset, whose contents are written again before they are read, and unreset data registers read only under a valid or an acknowledge that the same reset clears. Each group has its sentence in ``scripts/checks/reset_domains_LEVEL.txt``.
+
+The bench's tiles run measures the row stream with ``row_ready`` held high (``FIGURE row_cycles_four`` and ``row_cycles_lone``, limits 1,024 and 512). With release 1.2's row arbiter the run failed with 1,284 and 601 cycles. The arbiter's credit accounting, bypass and same-cycle segment start gave 1,030 and 510, since the first segment of a row still left at the readout's rate, and the wait of that segment for four held beats gave 1,024 and 506. A wait of two beats before every segment was tried and gave 540 cycles a lone row, because held beats hold back the credits that the readout's queue needs.
+
+Cost of the repairs (SC1)
+-------------------------
+
+The synthesized netlists of release 1.2's RTL (commit 1d675c5) and of the repaired RTL were compared with the flow's own synthesis and one OpenROAD power script at the typical corner, with an activity of 0.1 on every net, before any layout of the new RTL. The figures leave out the clock tree and the wires.
+
+=============================  ===========  ===========  ========  ==============================
+level                          release 1.2  repaired     change    most of it in
+=============================  ===========  ===========  ========  ==============================
+channel, cell area             150,245 um2  153,698 um2  +3,453    ``u_sample_fifo`` (68 flops)
+channel, power                 29.134 mW    29.705 mW    +0.571    ``u_sample_fifo``
+top's own cells, cell area     344,988 um2  353,859 um2  +8,871    ``u_row_arbiter`` (+8,624)
+top's own cells, power         46.344 mW    46.443 mW    +0.100    ``u_row_arbiter``
+=============================  ===========  ===========  ========  ==============================
+
+The top's goals grow by exactly that (``signoff/sacc_top.toml``): 512,503 + 8,871 = 521,374 um2 of cells, and 131.5 + 0.100 + 4 x 0.571 = 133.88 mW.
+
+The channel (R15, R15b, R16)
+----------------------------
+
+The first layout of the repaired channel (R15, commit 3df4494, 8 threads) placed and built its tree, and stopped at global route:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The global route before timing repair had no overflow. Repair then inserted 42 buffers and resized 75 cells, and the legalizer moved nine FIFO cells from the north band's north-east rows by up to 334 um (``u_sample_fifo/_1841_`` from y = 1,243.62 to 910.98 um), across the top SRAM into the even lane band. A full global route of that database overflowed by 510 (Metal4 450, Metal2 60), all over the SRAM on the FIFO's nets (``u_sample_fifo/net2629`` and others, capacity 0), since the column has no vertical track there. The bands after the tree:
+
+=====================  ========  ============  ==============
+band                   height    R15 (filled)  R16 (filled)
+=====================  ========  ============  ==============
+north band             90.19     88.4%         84.0% of 97.75
+even lane band         71.29     61.2%         61.8% of 67.51
+odd lane band          71.29     57.7%         57.7% of 67.51
+south band             120.96    82.3%         81.5%
+=====================  ========  ============  ==============
+
+Two fixes were tried side by side from the floorplan. A placement blockage of 75% density over the north band (R15b) stopped detailed placement (``[ERROR DPL-0036] Detailed placement failed.``). Lane bands of 65 um in the floorplan script (R16, 67.51 um as snapped to rows) give the north band two rows more: R16's global route overflowed nowhere, its largest move at global route was 43.7 um, and its stage check read +0.277 ns of setup and +0.062 ns of fast hold. R16 was stopped in detailed route, since the release build started from the same inputs.
+
+The release build's channel (R17)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`` ran in a fresh clone at commit 5bfa7c9, 8 threads for each flow stage. The channel (R17) routed with no violation and no antenna net, and its sign-off passed every check but the record, whose figures were those of release 1.2 (``fail cell_area_um2: 2.1188e+05, recorded as 2.0723e+05``, and the power, the timed endpoints and the two new row figures). ``signoff run signoff/sacc_channel.toml --record`` on the same build then ended ``SIGNOFF PASS sacc_channel: 29 passed``, and its figures are the channel's rows of ``runs/signoff.csv`` (commit 7eef2ae).
+
+The top (TR15, TR16)
+--------------------
+
+TR15, the same release build's top, stopped at global route on its setup floor of -0.5 ns: repair there stayed at -1.10 ns for 700 iterations, at the row arbiter's output register (``u_row_arbiter/row_data[5]``). The tree's stage check gave the path:
+
+.. code-block:: text
+
+   Startpoint: row_ready (input port clocked by clk_core)
+   Endpoint: u_row_arbiter/row_data[7]$_DFFE_PN0P_
+                             4.30    7.87 ^ input external delay
+        1    0.01    0.10    0.63    8.51 ^ hold7457/X (sg13g2_dlygate4sd3_1)
+        8    0.13    0.41    0.44   10.65 ^ u_row_arbiter/fanout1458/X (sg13g2_buf_2)
+        1    0.10    1.36    1.32   11.96 v u_row_arbiter/_12306_/Y (sg13g2_nand3_1)
+                                    -1.25   slack (VIOLATED)
+
+``row_ready`` arrives 4.3 ns after the mean clock, takes a hold delay cell at its port, and was the load enable of the 83 word flops of the output beat. The words now load through a ``clock_gate`` whose enable is the pop (commit 25e9dd5), so ``row_ready`` reaches one gate enable and the pop's state registers, and the words take the selected beat with no mux. The bench's row figures stay at 1,024 and 506 cycles. TR16 is the top of the same clone after that commit, built by ``make signoff SIGNOFF_FLAGS=--release`` again; the channel's stages were up to date and were not run again.
