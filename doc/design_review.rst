@@ -193,7 +193,7 @@ Checked and found sound in the reading of the freeze changes: FIFO order, drops 
 Reset domains and the row stream
 --------------------------------
 
-Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layout of the repairs added RD-4. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
+Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layouts of the repairs added RD-4 and RD-5. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,11 @@ Three faults of release 1.2's RTL were found by working reset and throughput cas
      - high
      - Lane bands of 67.51 um in place of 71.29, which gives the north band 97.75 um. A partial placement blockage of 75% over the north band was tried first and stopped detailed placement (DPL-0036).
      - The channel's global-route stage, which stops on any overflow; its largest move was then 43.7 um.
+   * - RD-5
+     - With RD-3's arbiter the top missed setup at global route by 1.10 ns after repair (floor -0.5 ns). ``row_ready`` arrives 4.3 ns after the mean clock, takes a hold delay cell at its port, and was the load enable of the 83 word flops of the output beat, through a buffer tree and a mux at each flop (-1.25 ns from ``row_ready`` to ``row_data[7]`` after the tree).
+     - high
+     - The output beat's words load through a ``clock_gate`` whose enable is the pop, so ``row_ready`` drives one gate enable and the pop's state registers.
+     - The top's global-route stage (setup floor) and the sign-off slack check.
 
 Checked in the reading of the repairs: that no other register of the RTL is cleared by one reset and read by a register of another in the same clock (``make reset-domains`` lists every such entry, and each that remains has a written reason: SRAM accesses cut by the core reset, and unreset data read only under a valid or an acknowledge that the same reset clears); that the drop count, which also jumps at an ADC reset, waits one cycle longer than the flush level; that every bench run passes on the repaired RTL at both levels; and that the row arbiter's assertions (a beat without a credit, a full buffer, a segment started inside its eight beats) hold in every run.
 
