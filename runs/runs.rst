@@ -674,5 +674,77 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 505,862
      - ECO rehearsal
+   * - SC1
+     - both
+     - 1d675c5 against 3df4494 (channel) and 6791613 (top)
+     - synthesis of release 1.2's and the repaired RTL, power at the typical corner with an activity of 0.1
+     - 8,119 (channel)
+     -
+     -
+     -
+     -
+     -
+     - +3,453 channel, +8,871 top
+     - Release 1.3
+   * - R15
+     - sacc_channel
+     - 3df4494
+     - global route, stopped on GRT-0232 after repair: nine FIFO cells moved up to 334 um across the top SRAM; a full route of that database overflowed by 510
+     - 10,320
+     - +0.107 (repair at global route)
+     -
+     - +0.058 fast (tree)
+     - 510 (full route after repair)
+     -
+     - 196,960 (48.6%, placed)
+     - Release 1.3
+   * - R15b
+     - sacc_channel
+     - R15 with a 75% placement blockage over the north band, uncommitted
+     - detailed placement, stopped on DPL-0036
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3
+   * - R16
+     - sacc_channel
+     - R15 with lane bands of 65 um, committed as f08f118
+     - global route, then stopped in detailed route for the release build; largest move at global route 43.7 um
+     -
+     - +0.277 (stage check)
+     -
+     - +0.062 fast (stage check)
+     - 0
+     -
+     - 196,835 (48.6%, placed)
+     - Release 1.3
+   * - R17
+     - sacc_channel
+     - 5bfa7c9, release build
+     - detailed route, GDS, sign-off with ``--release`` FAIL on the record alone (29 checks passed); ``--record`` on the same build SIGNOFF PASS (29 checks), recorded
+     - 10,576
+     - +0.189 (sign-off)
+     - 0
+     - +0.016 fast, shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 211,884 (52.3%)
+     - Release 1.3
+   * - TR15
+     - sacc_top
+     - 5bfa7c9, release build, R17's views
+     - global route, stopped on its setup floor: -1.10 ns after repair at the row arbiter's output register (-1.253 ns after the tree)
+     - 26,393 (tree)
+     - -1.253 (tree)
+     - -58.8 (tree)
+     - +0.050 fast (tree)
+     - 0
+     -
+     - 519,365 (tree)
+     - Release 1.3
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
