@@ -14,7 +14,7 @@ TOP_ROUTE_RESULTS = $(TOP_ROUTE_WORK)/results/ihp-sg13g2/sacc_top/base
 TOP_ROUTE_LOGS = $(TOP_ROUTE_WORK)/logs/ihp-sg13g2/sacc_top/base
 TOP_ROUTE_ORFS = $(ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DESIGN_CONFIG=$(top_CONFIG) WORK_HOME=$(TOP_ROUTE_WORK) VERILOG_FILES="$(TOP_VERILOG)" \
     SKIP_REPORT_METRICS=1
-TOP_ROUTE_HOOKS = $(FLOW_DIR)/scripts/top_clock_trunk.tcl $(FLOW_DIR)/scripts/top_cts.tcl \
+TOP_ROUTE_HOOKS = $(FLOW_DIR)/scripts/top_clock_trunk.tcl $(FLOW_DIR)/scripts/top_cts.tcl $(FLOW_DIR)/scripts/rebuffer_chains.tcl \
     $(FLOW_DIR)/scripts/shift_hold.tcl $(FLOW_DIR)/scripts/top_stage_checks.tcl $(FLOW_DIR)/scripts/top_fastroute.tcl
 
 # $(call top_checks,DB,PARASITICS,EXTRA): stage checks of both modes, the

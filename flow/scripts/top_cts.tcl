@@ -340,5 +340,6 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 detailed_placement
 check_placement -verbose
