@@ -40,6 +40,8 @@ module top_row_arbiter (
 
     beat_t [3:0]                  beat_in_q;
     logic [3:0]                   valid_in_q;
+    logic [3:0]                   first_in_q;
+    logic [3:0][DEPTH-1:0]        buffer_first;
     beat_t [3:0][DEPTH-1:0]       buffer;
     logic [3:0][POINTER_BITS-1:0] write_ptr;
     logic [3:0][POINTER_BITS-1:0] read_ptr;
@@ -73,10 +75,12 @@ module top_row_arbiter (
         if (!rst_n) begin
             valid_in_q <= '0;
             beat_in_q <= '0;
+            first_in_q <= '0;
         end else begin
             for (int n = 0; n < 4; n++) begin
                 valid_in_q[n] <= chan_row_valid[n];
                 beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], chan_row_pos[n], chan_row_last[n]};
+                first_in_q[n] <= chan_row_pos[n][9:2] == '0;
             end
         end
     end
@@ -85,7 +89,10 @@ module top_row_arbiter (
     for (genvar n = 0; n < 4; n++) begin : g_channel
         assign not_empty[n] = count[n] != '0 || valid_in_q[n];
         assign head[n] = buffer[n][read_ptr[n]];
-        assign row_begins[n] = count[n] == '0 ? beat_in_q[n][10:3] == '0 : head[n][10:3] == '0;
+        // Each beat carries a flag for the first beat of a row, decoded at the
+        // input, so that the choice of the next segment reads one flop per
+        // entry instead of comparing the head beat's position.
+        assign row_begins[n] = count[n] == '0 ? first_in_q[n] : buffer_first[n][read_ptr[n]];
         assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(valid_in_q[n]);
         assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]) - (COUNT_BITS+1)'(pop_channel[n]);
 
@@ -125,8 +132,10 @@ module top_row_arbiter (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 buffer[n] <= '0;
+                buffer_first[n] <= '0;
             end else if (valid_in_q[n]) begin
                 buffer[n][write_ptr[n]] <= beat_in_q[n];
+                buffer_first[n][write_ptr[n]] <= first_in_q[n];
             end
         end
     end
