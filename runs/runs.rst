@@ -746,5 +746,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      -
      - 519,365 (tree)
      - Release 1.3
+   * - TR16
+     - sacc_top
+     - 25e9dd5 (output beat behind a clock gate), release build's clone, R17's views
+     - tree; stopped there: -3.05 ns after the tree at ``u_row_arbiter/row_chan[1]`` behind a chain of about 40 rebuffer cells
+     -
+     - -3.050 (tree)
+     -
+     - +0.052 fast (tree)
+     -
+     -
+     -
+     - Release 1.3
+   * - TR16b
+     - sacc_top
+     - c1d8a5a (rebuffer chains removed after the tree's repair), same clone
+     - tree; stopped there: -2.29 ns after the tree at ``u_row_arbiter/row_data[62]``, from ``read_ptr`` through the head beat's position compare, the round robin and the beat select
+     -
+     - -2.290 (tree)
+     -
+     - +0.052 fast (tree)
+     -
+     -
+     - 513,669 (tree)
+     - Release 1.3
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
