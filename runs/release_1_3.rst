@@ -84,4 +84,21 @@ TR15, the same release build's top, stopped at global route on its setup floor o
         1    0.10    1.36    1.32   11.96 v u_row_arbiter/_12306_/Y (sg13g2_nand3_1)
                                     -1.25   slack (VIOLATED)
 
-``row_ready`` arrives 4.3 ns after the mean clock, takes a hold delay cell at its port, and was the load enable of the 83 word flops of the output beat. The words now load through a ``clock_gate`` whose enable is the pop (commit 25e9dd5), so ``row_ready`` reaches one gate enable and the pop's state registers, and the words take the selected beat with no mux. The bench's row figures stay at 1,024 and 506 cycles. TR16 is the top of the same clone after that commit, built by ``make signoff SIGNOFF_FLAGS=--release`` again; the channel's stages were up to date and were not run again.
+``row_ready`` arrives 4.3 ns after the mean clock, takes a hold delay cell at its port, and was the load enable of the 83 word flops of the output beat. The words now load through a ``clock_gate`` whose enable is the pop (commit 25e9dd5), so ``row_ready`` reaches one gate enable and the pop's state registers, and the words take the selected beat with no mux. The bench's row figures stay at 1,024 and 506 cycles.
+
+TR16 is the top of the same clone after that commit, built by ``make signoff SIGNOFF_FLAGS=--release`` again; the channel's stages were up to date and were not run again. Its tree stage read -3.05 ns at ``u_row_arbiter/row_chan[1]``. The tree stage's ``repair_timing`` had strung about 40 rebuffer cells one behind the other ahead of that flop, 6 ns of a path that arrives at about 7.7 ns against 11.3 ns required without them. The tree stage's database held 186 rebuffer cells, 60 of them driving one other rebuffer cell alone (9 after placement). ``flow/scripts/rebuffer_chains.tcl`` now removes every cell of such a chain after the tree stage's repair (commit c1d8a5a; 68 cells on TR16's database, none chained after).
+
+TR16b, the tree stage again with the chains removed, read -2.29 ns at ``u_row_arbiter/row_data[62]``:
+
+.. code-block:: text
+
+   Startpoint: u_row_arbiter/read_ptr[2]$_DFFE_PN0P_
+   Endpoint: u_row_arbiter/row_data[62]$_DFF_PN0_
+        8    0.20    0.63    0.79    4.22 ^ u_row_arbiter/read_ptr[2]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+        2    0.01    0.14    0.15    6.91 ^ u_row_arbiter/_06377_/Y (sg13g2_nand3_1)
+        2    0.15    0.73    0.60    8.53 v u_row_arbiter/_06400_/Y (sg13g2_nand2_2)
+        1    0.10    1.99    1.29   12.06 ^ u_row_arbiter/_06878_/Y (sg13g2_a221oi_1)
+        1    0.16    1.06    0.92   13.32 ^ u_row_arbiter/_06883_/Y (sg13g2_a21oi_2)
+                                    -2.29   slack (VIOLATED)
+
+``read_ptr`` reached the head beat's position through each channel's 4:1 buffer mux, the position was compared for a row's first beat (2.7 ns to there), and the round robin and the beat select followed. A flag for the first beat of a row is now decoded from ``chan_row_pos`` at the input register and kept beside each buffered beat (commit 7b776d4, 20 flops), so the choice reads one flop an entry. The bench's row figures stay at 1,024 and 506 cycles. TR17 is the top of the same clone at that commit.
