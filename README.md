@@ -6,34 +6,35 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 ## Targets and measured results
 
-Release 1.2 (see Release 1.2 below) is the build of commit 69856cd by `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/` (runs R14 and TR14, `runs/release_1_2.rst`), whose layouts are those of the flow builds R13 and TR13 from which the figures below were measured and recorded. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC. The top misses the project's own power goal by 0.07 mW, so its sign-off ends SIGNOFF FAIL and release 1.2 is not signed off (see Open, with reasons).
+Release 1.3 (see Release 1.3 below) repairs the ADC reset's and the register port's reset-domain crossings and the row arbiter's throughput, and lays both levels out again. Its channel is the release build's run R17 (commit 5bfa7c9, a fresh clone with an empty `build/`), signed off with the release bars. Its top is being laid out (run TR17): the figures marked TR13 below are release 1.2's top, whose RTL predates the repairs, and stand until TR17 replaces them. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at each level, with the release bars | channel: SIGNOFF PASS, 29 checks passed; top: SIGNOFF FAIL, 29 checks passed and the goal `power_mw` failed (131.57 mW against 131.5) | R13, TR13 |
+| sign-off | SIGNOFF PASS at each level, with the release bars | channel: SIGNOFF PASS with the release bars, 30 checks; top: not yet run on release 1.3's layout (release 1.2's top ended SIGNOFF FAIL on its power goal alone) | R17, TR13 |
 | outline | 1,028,280 um2 a partition, 6,480,000 um2 the block (the specification's goals) | 820 x 1,254 = 1,028,280 um2 and 3,600 x 1,800 = 6,480,000 um2 (sign-off goals, passed) | R13, TR13 |
-| clk_core period | 8.695 ns | setup slack channel +0.177 ns, top +0.642 ns (sign-off, func, slow); flat across the hierarchy +0.177 ns (`make flat-timing`) | R13, TR13 |
-| hold, both modes and corners | no violation | channel +0.065 ns, top +0.0003 ns (sign-off, fast); flat +0.000 ns (fast), +0.047 ns (slow) | R13, TR13 |
-| channel cells | about 12,000 planned, 24,000 limit | 8,036 synthesized, 10,492 placed, 168 of them spares | R13 |
+| clk_core period | 8.695 ns | setup slack channel +0.189 ns (sign-off, func, slow); top +0.642 ns and flat +0.177 ns on release 1.2's top | R17, TR13 |
+| hold, both modes and corners | no violation | channel +0.016 ns (shift, fast; func fast +0.063 ns); top +0.0003 ns on release 1.2's top | R17, TR13 |
+| channel cells | about 12,000 planned, 24,000 limit | 8,119 synthesized, 10,576 placed, 168 of them spares | R17 |
 | top cells | about 15,000 planned, 30,000 limit | 18,684 synthesized, 25,298 placed, 336 of them spares (by kind in the plan, Sizes) | TR13 |
-| top cell area | release 1.1's 507,858 um2 plus the spares' 4,645 um2 (the project's goal) | 505,862 um2 with the spares (sign-off goal, passed) | TR13 |
-| top power, typical corner | release 1.1's 131.5 mW plus the spares' leakage of 55 nW (the project's goal) | 131.57 mW (sign-off goal, failed; release 1.1 read 131.52) | TR13 |
-| utilization per partition | 52% | 51.2% with the spares (`make utilization`) | R13 |
+| top cell area | release 1.2's goal of 512,503 um2 plus the repairs' 8,871 um2 at synthesis: 521,374 um2 (the project's goal) | not yet measured on release 1.3's top; release 1.2's top read 505,862 um2 against 512,503 | TR13 |
+| top power, typical corner | release 1.2's goal of 131.5 mW plus the repairs' 0.100 mW at the top and 4 x 0.571 mW in the channels at synthesis: 133.88 mW (the project's goal) | not yet measured on release 1.3's top; release 1.2's top read 131.57 mW against 131.5 (missed); the channel reads 20.107 mW, 0.398 mW over release 1.2's | R17, TR13 |
+| utilization per partition | 52% | 52.3% with the spares (`make utilization`) | R17 |
 | channels between partitions | at most 30 um | 29.6 um | TR13 |
-| scan chain length | at most 500 flops | channel 190 to 445, top 90 to 499; every chain shifts a pattern end to end, and no spare flop is on a chain (`make scan-shift`) | R13, TR13 |
+| scan chain length | at most 500 flops | channel 190 to 467, top 90 to 499 (release 1.2's top); every chain shifts a pattern end to end, and no spare flop is on a chain (`make scan-shift`) | R17, TR13 |
 | channel throughput | at least 2.0 samples per core cycle | 2.0 | sign-off bench |
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench |
-| coverage | 90% of lines and branches | channel 98.4% and 97.8%, top 99.1% and 98.9% | sign-off coverage |
+| row stream | the plan's 1,024 cycles for the four rows of a step and 512 for a lone row, `row_ready` high | 1,024 and 506 (`+test=tiles`) | sign-off bench |
+| coverage | 90% of lines and branches | channel 98.5% and 97.9%, top 99.2% and 99.0% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants |
 | clk_core insertion | 5.1 ns from the pin to any sink | at most 3.827 ns, flat through the partitions (slow, `make clock-tree`) | TR13 |
 | clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.521 ns; in a partition 0.251 ns in func, 0.293 ns in shift (slow) | TR13 |
 | adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.647 ns from the block's pin, skew 0.157 ns (slow) | TR13 |
-| hold buffers | at most 10% of cell area per level; the project's targets 1.91% in the channel and 6.0% at the top | channel 1.86%, top 0.86%, spares left out (`make hold-buffers`) | R13, TR13 |
-| spare cells | about 1% of the cell area, each kind within the plan's distance of every placed cell | channel 168 cells, 2,322 um2, 1.12%, within 327 um (plan 370); top 336 cells, 4,645 um2, 0.92%, within 1,593 um (plan 1,600, set by the ADC port buffers; the strip within 360 um) (`make spare-cells`) | R13, TR13 |
-| static IR drop | 1.5% per level | channel 0.036%, top 0.100% (sign-off ir) | R13, TR13 |
-| antennas | none | none at either level (sign-off antenna) | R13, TR13 |
-| DRC | none | none at either level, with the kit's main rules (sign-off drc); the extra rules were not run on release 1.2 | R13, TR13 |
-| LVS | clean | clean at both levels | R13, TR13 |
+| hold buffers | at most 10% of cell area per level; the project's targets 1.91% in the channel and 6.0% at the top | channel 239, 1.86%; top 0.86% (release 1.2's top); spares left out (`make hold-buffers`) | R17, TR13 |
+| spare cells | about 1% of the cell area, each kind within the plan's distance of every placed cell | channel 168 cells, 2,322 um2, 1.10%, within 355 um (plan 370); top 336 cells, 4,645 um2, 0.92%, within 1,593 um on release 1.2's top (plan 1,600, set by the ADC port buffers; the strip within 360 um) (`make spare-cells`) | R17, TR13 |
+| static IR drop | 1.5% per level | channel 0.041%, top 0.100% (release 1.2's top) (sign-off ir) | R17, TR13 |
+| antennas | none | none at either level (sign-off antenna) | R17, TR13 |
+| DRC | none | none at either level, with the kit's main rules (sign-off drc); the extra rules were not run on releases 1.2 and 1.3 | R17, TR13 |
+| LVS | clean | clean at both levels | R17, TR13 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR13 |
 
 The clock figures are measured with the parasitics of each level's sign-off run at each corner, flat through the partitions' netlists at the top (`runs/clock_figures.rst`). Until run TR5 the project's clock check had timed its databases without wire parasitics, and its figures (0.622 ns of block-wide skew) were too low; measured again, TR5 had 1.088 ns, and the top's clock balance was changed to meet 0.8 ns.
@@ -79,6 +80,26 @@ Stages rerun when the content of their inputs changes. `build/` holds everything
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the specification (`plan.rst`), the interface, the integration notes, verification and the design review |
 | `runs/` | the run table, run records, recorded figures and layout pictures |
+
+## Release 1.3
+
+Release 1.3 repairs three faults of release 1.2's RTL and changes no port or register (design review rows RD-1 to RD-5, `runs/release_1_3.rst`):
+
+- An ADC reset no longer clears the FIFO's read side asynchronously. It reaches clk_core as a level through a synchronizer that the core reset clears, the read side flushes on clock edges, and two settling registers hold every word read before the level shows until the flush discards it. A reset falling just before a clk_core edge can no longer tear a sample, lose a descriptor or miscount.
+- Each side of the register port sees the other side's reset only as a synchronized level, so a reset can never take a copy of the address, data or read data half-way. An acknowledge that had crossed before a core reset can still be given in the reset's first 2 or 3 cfg_clk cycles, with that access's own data, and the core side takes a request one clk_core cycle later than before (Mbabane-SACC interface, Resets and Register port).
+- The row arbiter counts its credits exactly, lets a beat leave from its input register, starts a segment in the cycle its channel is chosen and holds a row's first segment until four beats are there. With `row_ready` high the four rows of a step leave in 1,024 cycles and a lone row in 506 (1,284 and 601 before). The output beat loads through a clock gate.
+- `make reset-domains` checks the synthesized netlist for registers of one reset that feed registers of another in the same clock. It failed at both levels on release 1.2's RTL and passes on release 1.3's, where every remaining entry has a written reason. It runs in CI and in `make signoff`.
+- The channel's lane bands gave one row each to the north band, whose FIFO grew: the legalizer had moved FIFO cells across the top SRAM, where global routing finds no vertical track (RD-4). The channel's LEF is byte for byte release 1.2's.
+- The top's goals grow by the repairs' own cost, measured on the synthesized netlists before the layout (SC1).
+
+The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and CI. The null ECO (`eco/null`) moves a tied input of a spare cluster and applies to any layout with spares. It was run on releases 1.1 and 1.2, not on 1.3. The rehearsal (`eco/rehearsal`) runs at commit 1d675c5, whose RTL its patches and change list follow.
+
+Open, with reasons:
+
+- The top of release 1.3 has not been signed off. The release build's top stopped at global route on setup at the row arbiter (TR15, -1.10 ns), and its next two trees read -3.05 and -2.29 ns (TR16, TR16b). Each cause was mended in the RTL or the flow (RD-5, the rebuffer chains, the first-of-row flag), and TR17 is the build after the last mend.
+- The channel's utilization is 52.3% against the specification's 52%, within the project's rounding to 52.4%.
+- The channel's hold slack in shift at the fast corner is +0.016 ns.
+- A core reset now reaches the cfg side through a synchronizer, so an acknowledge can still rise in its first 2 or 3 cfg_clk cycles. The bench's `+test=cfg_reset` counts such an acknowledge as given before the reset, where it counted it as given after (Verification, Runs).
 
 ## Release 1.2
 
