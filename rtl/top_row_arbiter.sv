@@ -33,15 +33,16 @@ module top_row_arbiter (
     localparam int START_BEATS = 4;
     localparam int POINTER_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
-    localparam int BEAT_BITS = 64 + 6 + 10 + 1;
+    // A beat's position is a multiple of four (Mbabane-SACC interface,
+    // Streams), so its two low bits are not kept.
+    localparam int BEAT_BITS = 64 + 6 + 8 + 1;
     localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
     typedef logic [BEAT_BITS-1:0] beat_t;
 
     beat_t [3:0]                  beat_in_q;
     logic [3:0]                   valid_in_q;
-    logic [3:0]                   first_in_q;
-    logic [3:0][DEPTH-1:0]        buffer_first;
+    logic [3:0]                   head_first;
     beat_t [3:0][DEPTH-1:0]       buffer;
     logic [3:0][POINTER_BITS-1:0] write_ptr;
     logic [3:0][POINTER_BITS-1:0] read_ptr;
@@ -63,7 +64,7 @@ module top_row_arbiter (
     beat_t                        selected;
     logic [63:0]                  selected_data;
     logic [5:0]                   selected_step;
-    logic [9:0]                   selected_pos;
+    logic [7:0]                   selected_pos;
     logic                         selected_last;
     logic                         next_found;
     logic [1:0]                   next_channel;
@@ -75,12 +76,10 @@ module top_row_arbiter (
         if (!rst_n) begin
             valid_in_q <= '0;
             beat_in_q <= '0;
-            first_in_q <= '0;
         end else begin
             for (int n = 0; n < 4; n++) begin
                 valid_in_q[n] <= chan_row_valid[n];
-                beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], chan_row_pos[n], chan_row_last[n]};
-                first_in_q[n] <= chan_row_pos[n][9:2] == '0;
+                beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], chan_row_pos[n][9:2], chan_row_last[n]};
             end
         end
     end
@@ -89,10 +88,11 @@ module top_row_arbiter (
     for (genvar n = 0; n < 4; n++) begin : g_channel
         assign not_empty[n] = count[n] != '0 || valid_in_q[n];
         assign head[n] = buffer[n][read_ptr[n]];
-        // Each beat carries a flag for the first beat of a row, decoded at the
-        // input, so that the choice of the next segment reads one flop per
-        // entry instead of comparing the head beat's position.
-        assign row_begins[n] = count[n] == '0 ? first_in_q[n] : buffer_first[n][read_ptr[n]];
+        // A channel sends its rows whole and in order, so the beat after a
+        // row's last beat is the first beat of the next row. One flag a
+        // channel follows that, and the choice of the next segment needs no
+        // read of the head beat.
+        assign row_begins[n] = head_first[n];
         assign in_flight[n] = 3'(chan_row_ready[n]) + 3'(credit_history[n][0]) + 3'(credit_history[n][1]) + 3'(valid_in_q[n]);
         assign reserved[n] = (COUNT_BITS+1)'(count[n]) + (COUNT_BITS+1)'(in_flight[n]) - (COUNT_BITS+1)'(pop_channel[n]);
 
@@ -103,12 +103,14 @@ module top_row_arbiter (
                 count[n] <= '0;
                 credit_history[n] <= '0;
                 chan_row_ready[n] <= 1'b0;
+                head_first[n] <= 1'b1;
             end else begin
                 if (valid_in_q[n]) begin
                     write_ptr[n] <= write_ptr[n] == LAST_ENTRY ? '0 : write_ptr[n] + 1'b1;
                 end
                 if (pop_channel[n]) begin
                     read_ptr[n] <= read_ptr[n] == LAST_ENTRY ? '0 : read_ptr[n] + 1'b1;
+                    head_first[n] <= selected_last;
                 end
                 if (valid_in_q[n] && !pop_channel[n]) begin
                     count[n] <= count[n] + 1'b1;
@@ -132,10 +134,8 @@ module top_row_arbiter (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 buffer[n] <= '0;
-                buffer_first[n] <= '0;
             end else if (valid_in_q[n]) begin
                 buffer[n][write_ptr[n]] <= beat_in_q[n];
-                buffer_first[n][write_ptr[n]] <= first_in_q[n];
             end
         end
     end
@@ -148,7 +148,7 @@ module top_row_arbiter (
             end
         end
         if (rst_n) begin
-            assert (!(pop && !in_segment && selected_pos[4:2] != 3'd0))
+            assert (!(pop && !in_segment && selected_pos[2:0] != 3'd0))
                 else $error("top_row_arbiter: segment of channel %0d starts inside its eight beats", grant);
         end
     end
@@ -190,7 +190,7 @@ module top_row_arbiter (
     assign {selected_data, selected_step, selected_pos, selected_last} = selected;
     assign load_output = !row_valid || row_ready;
     assign pop = load_output && (in_segment ? not_empty[current] : next_found);
-    assign segment_end = pop && selected_pos[4:2] == 3'd7;
+    assign segment_end = pop && selected_pos[2:0] == 3'd7;
 
     always_comb begin
         for (int n = 0; n < 4; n++) begin
@@ -214,7 +214,10 @@ module top_row_arbiter (
     // The beat loads through a clock gate that the pop opens. row_ready comes
     // late through its port budget, and as the select of 83 word flops it
     // needed a buffer tree that missed setup by 1.1 ns at global route.
-    logic output_clk;
+    logic       output_clk;
+    logic [7:0] row_pos_beat;
+
+    assign row_pos = {row_pos_beat, 2'b00};
 
     clock_gate u_output_gate (
         .clk         (clk),
@@ -236,13 +239,13 @@ module top_row_arbiter (
             row_data <= '0;
             row_chan <= 2'd0;
             row_step <= 6'd0;
-            row_pos <= 10'd0;
+            row_pos_beat <= 8'd0;
             row_last <= 1'b0;
         end else begin
             row_data <= selected_data;
             row_chan <= grant;
             row_step <= selected_step;
-            row_pos <= selected_pos;
+            row_pos_beat <= selected_pos;
             row_last <= selected_last;
         end
     end

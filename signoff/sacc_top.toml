@@ -109,6 +109,11 @@ names = ["spec_step[0]", "spec_step[1]"]
 reason = "a spectrum beat holds steps 4j to 4j+3 and spec_step is 4j, so its two low bits are always 0"
 
 [[allow]]
+what = "constant_output"
+names = ["row_pos[0]", "row_pos[1]"]
+reason = "a row beat holds positions 4b to 4b+3 and row_pos is 4b, so its two low bits are always 0; the row arbiter keeps only bits 9:2"
+
+[[allow]]
 what = "unread_input"
 names = ["tile_pos[0]", "tile_pos[1]"]
 reason = "a tile beat holds four positions from tile_pos, a multiple of four, so its two low bits carry nothing"
