@@ -193,7 +193,7 @@ Checked and found sound in the reading of the freeze changes: FIFO order, drops 
 Reset domains and the row stream
 --------------------------------
 
-Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layouts of the repairs added RD-4 and RD-5. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
+Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layouts of the repairs added RD-4 to RD-6. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,11 @@ Three faults of release 1.2's RTL were found by working reset and throughput cas
      - high
      - The output beat's words load through a ``clock_gate`` whose enable is the pop, so ``row_ready`` drives one gate enable and the pop's state registers.
      - The top's global-route stage (setup floor) and the sign-off slack check.
+   * - RD-6
+     - After RD-5 the top's tree stage read -2.29 ns from ``read_ptr`` through the head beat's position compare, the round robin and the beat select to ``row_data``. A first-of-row flag beside each buffered beat took 20 flops, and global placement then stopped on FLW-0923: a top clk_core chain of 501 flops against 500, since the nine chains already held 497 to 499.
+     - high
+     - One flag a channel, set by the pop of a row's last beat, tells the choice that the head beat starts a row, and the buffer keeps positions without their two low bits (always 0), which frees 38 flops against RD-5's arbiter.
+     - The placement stage's scan check (FLW-0923) and the top's stage checks after the tree and at global route.
 
 Checked in the reading of the repairs: that no other register of the RTL is cleared by one reset and read by a register of another in the same clock (``make reset-domains`` lists every such entry, and each that remains has a written reason: SRAM accesses cut by the core reset, and unreset data read only under a valid or an acknowledge that the same reset clears); that the drop count, which also jumps at an ADC reset, waits one cycle longer than the flush level; that every bench run passes on the repaired RTL at both levels; and that the row arbiter's assertions (a beat without a credit, a full buffer, a segment started inside its eight beats) hold in every run.
 

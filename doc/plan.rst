@@ -230,7 +230,7 @@ The sequencer follows Mbabane-SACC interface, Sequencer and synthesizer handshak
 
 The row arbiter keeps a four-beat buffer for each channel behind the channel's input register. A credit given in cycle c brings its beat into the input register in cycle c+3, so the credit for the next cycle is given when the beats that the buffer will hold then, after this cycle's input and pop, and the credits of the last three cycles leave room. A credit that the channel did not use frees its place as soon as the input register shows no beat for it. A beat can leave straight from the input register when its buffer is empty.
 
-The output sends one channel's segment of eight beats at a time, takes the channels in round-robin order, and adds ``row_chan``. The output beat's 83 word flops load through a ``clock_gate`` that the pop opens, because ``row_ready`` comes late through its port budget and could not drive their selects in time (review row RD-5). A segment starts in the cycle in which its channel is chosen. While one segment leaves, the other channels fill their buffers, and the readout's queue fills behind a full buffer, so the next channel holds all eight beats of its segment when its turn comes. The first segment of a row waits until four of its beats are held, for the same reason. Waiting before later segments would hold back the credits of a lone row, whose readout needs one in every cycle in which its queue could send (see Readout). With ``row_ready`` held high, the four rows of a step leave in 1,024 cycles from the first beat to the last, and a lone row in 506 (bench, ``+test=tiles``).
+The output sends one channel's segment of eight beats at a time, takes the channels in round-robin order, and adds ``row_chan``. The output beat's 83 word flops load through a ``clock_gate`` that the pop opens, because ``row_ready`` comes late through its port budget and could not drive their selects in time (review row RD-5). A segment starts in the cycle in which its channel is chosen. While one segment leaves, the other channels fill their buffers, and the readout's queue fills behind a full buffer, so the next channel holds all eight beats of its segment when its turn comes. The first segment of a row waits until four of its beats are held, for the same reason. A channel sends its rows whole and in order, so one flag a channel, set by the pop of a row's last beat, tells the choice that the head beat starts a row, with no read of the buffer. A beat's position is a multiple of four, and the buffer keeps bits 9:2 alone. Waiting before later segments would hold back the credits of a lone row, whose readout needs one in every cycle in which its queue could send (see Readout). With ``row_ready`` held high, the four rows of a step leave in 1,024 cycles from the first beat to the last, and a lone row in 506 (bench, ``+test=tiles``).
 
 Corner turn
 ~~~~~~~~~~~

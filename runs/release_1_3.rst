@@ -101,4 +101,10 @@ TR16b, the tree stage again with the chains removed, read -2.29 ns at ``u_row_ar
         1    0.16    1.06    0.92   13.32 ^ u_row_arbiter/_06883_/Y (sg13g2_a21oi_2)
                                     -2.29   slack (VIOLATED)
 
-``read_ptr`` reached the head beat's position through each channel's 4:1 buffer mux, the position was compared for a row's first beat (2.7 ns to there), and the round robin and the beat select followed. A flag for the first beat of a row is now decoded from ``chan_row_pos`` at the input register and kept beside each buffered beat (commit 7b776d4, 20 flops), so the choice reads one flop an entry. The bench's row figures stay at 1,024 and 506 cycles. TR17 is the top of the same clone at that commit.
+``read_ptr`` reached the head beat's position through each channel's 4:1 buffer mux, the position was compared for a row's first beat (2.7 ns to there), and the round robin and the beat select followed. A flag for the first beat of a row is now decoded from ``chan_row_pos`` at the input register and kept beside each buffered beat (commit 7b776d4, 20 flops), so the choice reads one flop an entry. The bench's row figures stay at 1,024 and 506 cycles. TR17, the top of the same clone at that commit, stopped in global placement:
+
+.. code-block:: text
+
+   [ERROR FLW-0923] chain 24 holds 501 flops, over 500
+
+The top's nine clk_core chains already held 497 to 499 flops (the plan, Modes and scan), and the 20 flags were one too many. A channel sends its rows whole and in order, so the beat after a row's last beat is the first of the next: one flag a channel, set by the pop of the last beat, now tells the choice whether the head beat starts a row, and needs no read of the buffer at all. A beat's position is a multiple of four, so the input registers and the buffer keep bits 9:2 alone and ``row_pos[1:0]`` is tied to 0, an allowed constant output as ``spec_step[1:0]`` is (commit 0a320f0, 38 flops fewer than 25e9dd5's arbiter). TR18 is the top of the same clone at that commit.

@@ -770,5 +770,17 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      -
      - 513,669 (tree)
      - Release 1.3
+   * - TR17
+     - sacc_top
+     - 7b776d4 (a first-of-row flag beside each buffered beat), same clone
+     - global placement, stopped on FLW-0923: a clk_core scan chain of 501 flops
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.3
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
