@@ -6,7 +6,7 @@ Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-
 
 ## Targets and measured results
 
-Release 1.3 (see Release 1.3 below) repairs the ADC reset's and the register port's reset-domain crossings and the row arbiter's throughput, and lays both levels out again. Its channel is the release build's run R17 (commit 5bfa7c9, a fresh clone with an empty `build/`), signed off with the release bars. Its top is being laid out (run TR17): the figures marked TR13 below are release 1.2's top, whose RTL predates the repairs, and stand until TR17 replaces them. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
+Release 1.3 (see Release 1.3 below) repairs the ADC reset's and the register port's reset-domain crossings and the row arbiter's throughput, and lays both levels out again. Its channel is the release build's run R17 (commit 5bfa7c9, a fresh clone with an empty `build/`), signed off with the release bars. Its top is being laid out (run TR18): the figures marked TR13 below are release 1.2's top, whose RTL predates the repairs, and stand until TR18 replaces them. Slow is 1.08 V and 125 C with maximum RC, fast 1.32 V and -40 C with minimum RC.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -87,7 +87,7 @@ Release 1.3 repairs three faults of release 1.2's RTL and changes no port or reg
 
 - An ADC reset no longer clears the FIFO's read side asynchronously. It reaches clk_core as a level through a synchronizer that the core reset clears, the read side flushes on clock edges, and two settling registers hold every word read before the level shows until the flush discards it. A reset falling just before a clk_core edge can no longer tear a sample, lose a descriptor or miscount.
 - Each side of the register port sees the other side's reset only as a synchronized level, so a reset can never take a copy of the address, data or read data half-way. An acknowledge that had crossed before a core reset can still be given in the reset's first 2 or 3 cfg_clk cycles, with that access's own data, and the core side takes a request one clk_core cycle later than before (Mbabane-SACC interface, Resets and Register port).
-- The row arbiter counts its credits exactly, lets a beat leave from its input register, starts a segment in the cycle its channel is chosen and holds a row's first segment until four beats are there. With `row_ready` high the four rows of a step leave in 1,024 cycles and a lone row in 506 (1,284 and 601 before). The output beat loads through a clock gate.
+- The row arbiter counts its credits exactly, lets a beat leave from its input register, starts a segment in the cycle its channel is chosen and holds a row's first segment until four beats are there. With `row_ready` high the four rows of a step leave in 1,024 cycles and a lone row in 506 (1,284 and 601 before). The output beat loads through a clock gate, and a row's first beat is known from one flag a channel.
 - `make reset-domains` checks the synthesized netlist for registers of one reset that feed registers of another in the same clock. It failed at both levels on release 1.2's RTL and passes on release 1.3's, where every remaining entry has a written reason. It runs in CI and in `make signoff`.
 - The channel's lane bands gave one row each to the north band, whose FIFO grew: the legalizer had moved FIFO cells across the top SRAM, where global routing finds no vertical track (RD-4). The channel's LEF is byte for byte release 1.2's.
 - The top's goals grow by the repairs' own cost, measured on the synthesized netlists before the layout (SC1).
@@ -96,7 +96,7 @@ The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and
 
 Open, with reasons:
 
-- The top of release 1.3 has not been signed off. The release build's top stopped at global route on setup at the row arbiter (TR15, -1.10 ns), and its next two trees read -3.05 and -2.29 ns (TR16, TR16b). Each cause was mended in the RTL or the flow (RD-5, the rebuffer chains, the first-of-row flag), and TR17 is the build after the last mend.
+- The top of release 1.3 has not been signed off. The release build's top stopped at global route on setup at the row arbiter (TR15, -1.10 ns), its next two trees read -3.05 and -2.29 ns (TR16, TR16b), and the placement after that stopped on a scan chain of 501 flops (TR17). Each cause was mended in the RTL or the flow (RD-5, RD-6, the rebuffer chains), and TR18 is the build after the last mend.
 - The channel's utilization is 52.3% against the specification's 52%, within the project's rounding to 52.4%.
 - The channel's hold slack in shift at the fast corner is +0.016 ns.
 - A core reset now reaches the cfg side through a synchronizer, so an acknowledge can still rise in its first 2 or 3 cfg_clk cycles. The bench's `+test=cfg_reset` counts such an acknowledge as given before the reset, where it counted it as given after (Verification, Runs).
