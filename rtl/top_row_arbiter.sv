@@ -79,7 +79,7 @@ module top_row_arbiter (
         end else begin
             for (int n = 0; n < 4; n++) begin
                 valid_in_q[n] <= chan_row_valid[n];
-                beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], chan_row_pos[n][9:2], chan_row_last[n]};
+                beat_in_q[n] <= {chan_row_data[n], chan_row_step[n], 8'(chan_row_pos[n] >> 2), chan_row_last[n]};
             end
         end
     end
