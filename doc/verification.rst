@@ -58,7 +58,7 @@ The two row figures count clk_core cycles from the edge that takes the first bea
 Mutants
 -------
 
-The sign-off command's mutant check on the RTL of release 1.3 (``signoff run ... --only lock,design,bench,coverage,mutants``, as in CI; channel at commit 5bfa7c9, top at 25e9dd5) catches 30 of 30 mutants in the channel with 20 of 20 in control logic, and 26 of 30 at the top (86.7%, at least 85% required) with 20 of 20 in control logic. The survivors and why no test at the ports reaches them:
+The sign-off command's mutant check on the RTL of release 1.3 (``signoff run ... --only lock,design,bench,coverage,mutants``, as in CI; channel at commit 5bfa7c9, top at 1f97da8) catches 30 of 30 mutants in the channel with 20 of 20 in control logic, and 26 of 30 at the top (86.7%, at least 85% required) with 19 of 20 in control logic (95%, at least 70% required). The survivors and why no test at the ports reaches them:
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,9 @@ The sign-off command's mutant check on the RTL of release 1.3 (``signoff run ...
    * - top
      - ``row_start`` of a channel's trace control never reset
      - clk_core runs through every reset and the register reloads a cleared value on the first edge, so no start state within the reset rules shows it
+   * - top, control
+     - slot 2 of a channel's descriptor queue taken as the last of its step whenever it is retired
+     - the same as the append slot: the queue holds one descriptor at most in ``sacc_top``
    * - top
      - the test-mode select of channel 1's core reset synchronizer inverted
      - in ``func`` the channel's core logic then takes the reset pin itself, so it leaves reset two clk_core edges before the rest of the block; nothing at the ports depends on those two edges, since the top's own registers, which every access and trigger passes, leave reset on the second edge. In test mode the bench releases the resets and waits four cycles, and the synchronizer's pass-through is checked on the netlist by ``make scan-shift``
@@ -105,7 +108,7 @@ Known weaknesses
 Coverage
 --------
 
-The sign-off command's coverage check on the RTL of release 1.3 (CI's configuration, the top at commit 25e9dd5 and the channel at 5bfa7c9) reaches 99.2% of lines (1,089 of 1,098) and 99.0% of branches (480 of 485) on the top's bench, and 98.5% of lines (595 of 604) and 97.9% of branches (235 of 240) in the channel, which is measured through the top's bench as ``sacc_tb.dut.u_chan0`` to ``u_chan3``; at least 90% is required of each. The five branches not reached are the same at both levels: the two 32-bit saturation arms of the accumulate loop (``chan_accum_lane.sv``, lines 191 and 193), the saturation of a channel counter at 0xFFFF (``chan_csr.sv``, line 44), the clear of ``REFUSED_TRIGGERS`` (``chan_csr.sv``, line 114) and the removal of a second queued descriptor (``chan_trace_ctrl.sv``, line 182). None of them can be reached at the top's ports in a run of this length (see the mutant survivors). CI runs the coverage check on both levels beside the bench and mutants.
+The sign-off command's coverage check on the RTL of release 1.3 (CI's configuration, the top at commit 1f97da8 and the channel at 5bfa7c9) reaches 99.2% of lines (1,090 of 1,099) and 99.0% of branches (478 of 483) on the top's bench, and 98.5% of lines (595 of 604) and 97.9% of branches (235 of 240) in the channel, which is measured through the top's bench as ``sacc_tb.dut.u_chan0`` to ``u_chan3``; at least 90% is required of each. The five branches not reached are the same at both levels: the two 32-bit saturation arms of the accumulate loop (``chan_accum_lane.sv``, lines 191 and 193), the saturation of a channel counter at 0xFFFF (``chan_csr.sv``, line 44), the clear of ``REFUSED_TRIGGERS`` (``chan_csr.sv``, line 114) and the removal of a second queued descriptor (``chan_trace_ctrl.sv``, line 182). None of them can be reached at the top's ports in a run of this length (see the mutant survivors). CI runs the coverage check on both levels beside the bench and mutants.
 
 Gate-level simulation
 ---------------------
