@@ -25,7 +25,7 @@ Release 1.3 (see Release 1.3 below) repairs the ADC reset's and the register por
 | spectrum cycles | at most 16.0 cycles a spectrum | 16.0 | sign-off bench |
 | row stream | the plan's 1,024 cycles for the four rows of a step and 512 for a lone row, `row_ready` high | 1,024 and 506 (`+test=tiles`) | sign-off bench |
 | coverage | 90% of lines and branches | channel 98.5% and 97.9%, top 99.2% and 99.0% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30, top 26 of 30; 20 of 20 in control at both | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | channel 30 of 30 and 20 of 20 in control, top 26 of 30 and 19 of 20 in control | sign-off mutants |
 | clk_core insertion | 5.1 ns from the pin to any sink | at most 3.827 ns, flat through the partitions (slow, `make clock-tree`) | TR13 |
 | clk_core skew | 0.8 ns block-wide, 0.5 ns in a partition | block-wide 0.521 ns; in a partition 0.251 ns in func, 0.293 ns in shift (slow) | TR13 |
 | adc_clk insertion, skew | 2.7 ns, 0.5 ns | at most 1.647 ns from the block's pin, skew 0.157 ns (slow) | TR13 |
