@@ -782,5 +782,17 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      -
      -
      - Release 1.3
+   * - TR18
+     - sacc_top
+     - 0a320f0 (one first-of-row flag a channel, positions without bits 1:0), same clone
+     - detailed route, antenna repair still rerouting when the session ended; no GDS, no sign-off
+     - 
+     - -0.133 (global route, 1.6 x wire capacitance)
+     -
+     - +0.052 fast (global route)
+     - 0
+     - 0 (router, first pass)
+     - 509,386 (global route)
+     - Release 1.3
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
