@@ -785,7 +785,7 @@ The rows below come from later stages, with the stage checks' parasitics for eac
    * - TR18
      - sacc_top
      - 0a320f0 (one first-of-row flag a channel, positions without bits 1:0), same clone
-     - detailed route, antenna repair still rerouting when the session ended; no GDS, no sign-off
+     - detailed route, stopped while its antenna repair was rerouting; no GDS, no sign-off
      - 
      - -0.133 (global route, 1.6 x wire capacitance)
      -
