@@ -107,7 +107,17 @@ TR16b, the tree stage again with the chains removed, read -2.29 ns at ``u_row_ar
 
    [ERROR FLW-0923] chain 24 holds 501 flops, over 500
 
-The top's nine clk_core chains already held 497 to 499 flops (the plan, Modes and scan), and the 20 flags were one too many. A channel sends its rows whole and in order, so the beat after a row's last beat is the first of the next: one flag a channel, set by the pop of the last beat, now tells the choice whether the head beat starts a row, and needs no read of the buffer at all. A beat's position is a multiple of four, so the input registers and the buffer keep bits 9:2 alone and ``row_pos[1:0]`` is tied to 0, an allowed constant output as ``spec_step[1:0]`` is (commit 0a320f0, 38 flops fewer than 25e9dd5's arbiter). TR18 is the top of the same clone at that commit (the release build's clone, 8 threads). Its placement check read +0.578 ns of setup, and the scan chains held at most 495 flops. After the tree it read -1.290 ns, in the corner turn's reorder logic, whose RTL is release 1.2's (``u_reorder/output_second`` to ``slots_reserved[4]``, behind a 0.71 ns hold delay cell), and the chain removal took 10 rebuffer cells. Global route then repaired to -0.133 ns of setup at the stage's 1.6 times wire capacitance, +0.052 ns of fast hold, no overflow, and 509,386 um2 of cells (goal 521,374 um2). Its detailed route reached no router violation on its first pass, and the build was stopped while its antenna repair was still rerouting, so TR18 has no GDS and no sign-off run.
+The top's nine clk_core chains already held 497 to 499 flops (the plan, Modes and scan), and the 20 flags were one too many. A channel sends its rows whole and in order, so the beat after a row's last beat is the first of the next: one flag a channel, set by the pop of the last beat, now tells the choice whether the head beat starts a row, and needs no read of the buffer at all. A beat's position is a multiple of four, so the input registers and the buffer keep bits 9:2 alone and ``row_pos[1:0]`` is tied to 0, an allowed constant output as ``spec_step[1:0]`` is (commit 0a320f0, 38 flops fewer than 25e9dd5's arbiter). TR18 is the top of the same clone at that commit (the release build's clone, 8 threads). Its placement check read +0.578 ns of setup, and the scan chains held at most 495 flops. After the tree it read -1.290 ns, in the corner turn's reorder logic, whose RTL is release 1.2's (``u_reorder/output_second`` to ``slots_reserved[4]``, behind a 0.71 ns hold delay cell), and the chain removal took 10 rebuffer cells. Global route then repaired to -0.133 ns of setup at the stage's 1.6 times wire capacitance, +0.052 ns of fast hold, no overflow, and 509,386 um2 of cells (goal 521,374 um2). Its detailed route ended with no router violation, and after the diode repair no antenna net was left. The routing session's extraction, at sign-off's scaling, then read:
+
+.. code-block:: text
+
+   [INFO FLW-0990] func extracted slow: setup 0.588 ns (TNS 0.000), hold 0.044 ns
+   [INFO FLW-0990] func extracted fast: setup 2.469 ns (TNS 0.000), hold -0.005 ns
+   [INFO FLW-0994] func extracted: 0 slew and 0 capacitance violations
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   [INFO FLW-0992] 73 nets routed again
+
+The build was stopped while those 73 nets were being routed again, so TR18 has no GDS and no sign-off run.
 
 Commit 1f97da8 rewrites one slice of the arbiter's input registers as a cast of a shift, because Icarus, which the four-state check uses, could not compile the slice. Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` prove the module equal to the text that TR18 was built from (2,259 equivalence cells, all proven). The netlist of the new text was not compared with TR18's.
 

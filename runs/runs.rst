@@ -785,13 +785,13 @@ The rows below come from later stages, with the stage checks' parasitics for eac
    * - TR18
      - sacc_top
      - 0a320f0 (one first-of-row flag a channel, positions without bits 1:0), same clone
-     - detailed route, stopped while its antenna repair was rerouting; no GDS, no sign-off
+     - detailed route with no violation and no antenna net; stopped while the route's hold repair (31 cells) was routed again; no GDS, no sign-off
      - 
-     - -0.133 (global route, 1.6 x wire capacitance)
-     -
-     - +0.052 fast (global route)
+     - +0.588 (extracted, slow; -0.133 at global route)
      - 0
-     - 0 (router, first pass)
+     - -0.005 fast before the route's hold repair (extracted)
+     - 0
+     - 0 (router)
      - 509,386 (global route)
      - Release 1.3
 

@@ -96,7 +96,7 @@ The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and
 
 Open, with reasons:
 
-- The top of release 1.3 has not been signed off. The release build's top stopped at global route on setup at the row arbiter (TR15, -1.10 ns), its next two trees read -3.05 and -2.29 ns (TR16, TR16b), and the placement after that stopped on a scan chain of 501 flops (TR17). Each cause was mended in the RTL or the flow (RD-5, RD-6, the rebuffer chains), and TR18, the build after the last mend, read -0.133 ns of setup at global route (at the stage's 1.6 times wire capacitance) with no overflow and 509,386 um2 of cells, and was stopped in detailed route. The top's power and cell area against release 1.3's goals are not measured.
+- The top of release 1.3 has not been signed off. The release build's top stopped at global route on setup at the row arbiter (TR15, -1.10 ns), its next two trees read -3.05 and -2.29 ns (TR16, TR16b), and the placement after that stopped on a scan chain of 501 flops (TR17). Each cause was mended in the RTL or the flow (RD-5, RD-6, the rebuffer chains), and TR18, the build after the last mend, routed with no violation and no antenna net and read +0.588 ns of setup at the slow corner on its extracted wires (-0.005 ns of fast hold before the route's own hold repair added 31 cells). It was stopped while those cells were being routed, before its GDS and sign-off. The top's power and cell area against release 1.3's goals are not measured.
 - The channel's utilization is 52.3% against the specification's 52%, within the project's rounding to 52.4%.
 - The channel's hold slack in shift at the fast corner is +0.016 ns.
 - A core reset now reaches the cfg side through a synchronizer, so an acknowledge can still rise in its first 2 or 3 cfg_clk cycles. The bench's `+test=cfg_reset` counts such an acknowledge as given before the reset, where it counted it as given after (Verification, Runs).
