@@ -2,7 +2,7 @@
 
 Mbabane-SACC is the Brillouin sweep accumulator and corner-turn block of a four-channel fiber strain and temperature interrogator. Each of four channel partitions (`sacc_channel`) takes 160 MSa/s from its ADC, bins the samples along the fiber and keeps a saturating 32-bit sum for each of 1,024 positions in two ping-pong row buffers of two-port SRAM. Finished rows leave for DRAM, come back as 64-step by 32-position tiles, and the top level (`sacc_top`) turns them into per-position gain spectra through four single-port SRAMs. The block runs at 115 MHz on IHP SG13G2, in a 3,600 by 1,800 um hard macro with the four 820 by 1,254 um partitions inside. Both levels carry spare cells and a metal-programmable revision field, and the repository holds a metal-only ECO flow for changes after the base masks are made.
 
-<img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
+<img src="runs/images/sacc_top_routed.png" width="640" alt="sacc_top of release 1.2 (run TR13) routed, metals from Metal1 up: four channel partitions along the north edge, the top strip with the corner-turn SRAMs along the south edge">
 
 ## Targets and measured results
 
