@@ -52,13 +52,16 @@ $(TOP_ROUTE_WORK)/cts.done: $(TOP_ROUTE_WORK)/cts.digest
 # Here the slow corner's wires are scaled by 1.6: release 1.0's worst path
 # read -0.174 ns at this stage and +0.533 ns at sign-off, so the floor is
 # -0.5 ns. The layer adjustments are set again before routing, since the
-# floorplan stored the ones it had.
+# floorplan stored the ones it had, and the partitions' edge diodes go in
+# (partition_diodes.tcl).
+TOP_GRT_HOOKS = $(FLOW_DIR)/scripts/top_grt.tcl $(FLOW_DIR)/scripts/top_fastroute.tcl $(FLOW_DIR)/scripts/partition_diodes.tcl
+
 $(TOP_ROUTE_WORK)/grt.digest: $(TOP_ROUTE_WORK)/cts.done flow-always
-	$(call digest,$@,$< $(FLOW_DIR)/scripts/top_fastroute.tcl,)
+	$(call digest,$@,$< $(TOP_GRT_HOOKS),)
 
 $(TOP_ROUTE_WORK)/grt.done: $(TOP_ROUTE_WORK)/grt.digest
 	$(TOP_ROUTE_ORFS) clean_route
-	$(TOP_ROUTE_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/top_fastroute.tcl
+	$(TOP_ROUTE_ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/scripts/top_grt.tcl
 	@$(call top_checks,5_1_grt.odb,global_routing,CHECK_SETUP_FLOOR=-0.5); \
 	grep -h "GRT-0096\|Total *[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -n 4; \
 	if ! grep -q "Total.*[0-9]" $(TOP_ROUTE_LOGS)/5_1_grt.log; then echo "no overflow table in 5_1_grt.log"; status=1; fi; \
