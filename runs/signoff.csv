@@ -19,18 +19,20 @@ sacc_channel,synth_cells,8119
 sacc_channel,timed_endpoints,10489
 sacc_channel,wire_length_um,816968
 sacc_top,bench_channel_samples_per_cycle,2
-sacc_top,bench_cycles,99842
+sacc_top,bench_cycles,99725
+sacc_top,bench_row_cycles_four,1024
+sacc_top,bench_row_cycles_lone,506
 sacc_top,bench_spectrum_cycles,16
-sacc_top,cell_area_um2,505862
+sacc_top,cell_area_um2,506394
 sacc_top,core_area_um2,6.36817e+06
 sacc_top,die_area_um2,6.48e+06
-sacc_top,excepted_endpoints,206
+sacc_top,excepted_endpoints,198
 sacc_top,exceptions,12
-sacc_top,hold_slack_ns,0.000263
+sacc_top,hold_slack_ns,0.015205
 sacc_top,max_delays_ns,8.695
 sacc_top,period_ns,8.695
-sacc_top,power_mw,131.568
-sacc_top,setup_slack_ns,0.64229
-sacc_top,synth_cells,18684
-sacc_top,timed_endpoints,24111
-sacc_top,wire_length_um,2.57917e+06
+sacc_top,power_mw,132.944
+sacc_top,setup_slack_ns,0.660151
+sacc_top,synth_cells,18894
+sacc_top,timed_endpoints,23928
+sacc_top,wire_length_um,2.6248e+06
