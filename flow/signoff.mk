@@ -103,6 +103,7 @@ signoff:
 	step hold_buffers_sacc_top "" $(SIGNOFF_MAKE) hold-buffers LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
 	step clock_tree_sacc_top "" $(SIGNOFF_MAKE) clock-tree LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
 	step tm2_spacing "" $(SIGNOFF_MAKE) tm2-spacing TM2_INPUT=$(TOP_FINAL).gds; \
+	step antenna_strict "" $(SIGNOFF_MAKE) antenna-strict ANTENNA_GDS=$(TOP_FINAL).gds; \
 	step hold_by_domain_sacc_top "" $(SIGNOFF_MAKE) hold-by-domain LEVEL=sacc_top ODB=$(TOP_FINAL).odb CHANNEL_ODB=$(CHANNEL_FINAL).odb; \
 	step utilization_sacc_top "" $(SIGNOFF_MAKE) utilization LEVEL=sacc_top ODB=$(TOP_FINAL).odb; \
 	step reset_domains_sacc_top "" $(SIGNOFF_MAKE) reset-domains LEVEL=sacc_top; \

@@ -79,6 +79,20 @@ tm2-spacing:
 	@test -n "$(TM2_INPUT)" || { echo "tm2-spacing: sacc_top has no database with its power grid"; exit 1; }
 	$(CHECKS_PYTHON) $(CHECKS_DIR)/tm2_spacing.py $(if $(filter %.gds,$(TM2_INPUT)),--gds,--odb) $(TM2_INPUT)
 
+# Antenna ratios across the partitions' edges, which neither the router nor
+# the sign-off command sees, in the top's merged GDS (about half an hour).
+.PHONY: antenna-strict test-antenna-strict
+antenna-strict: ANTENNA_GDS ?= $(call latest_odb,sacc_top,6_final.gds)
+antenna-strict:
+	@test -n "$(ANTENNA_GDS)" || { echo "antenna-strict: sacc_top has no GDS"; exit 1; }
+	python3 $(CHECKS_DIR)/antenna_strict.py --gds $(ANTENNA_GDS) --top sacc_top --out $(CHECKS_BUILD)/antenna_strict --threads 4
+
+test-antenna-strict:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	$(or $(PYTHON_EXE),python3) $(CHECKS_CASES)/antenna_gate.py $(CHECKS_BUILD)/cases/antenna_gate.gds
+	$(call expect_failure,antenna_strict,python3 $(CHECKS_DIR)/antenna_strict.py --gds $(CHECKS_BUILD)/cases/antenna_gate.gds \
+	    --top antenna_gate --out $(CHECKS_BUILD)/cases/antenna_strict --threads 2,Ant.b_Metal1)
+
 # Timing of the final databases in sta, one session for each mode and corner.
 # A level's netlist is written from its database (timing_views.tcl), and its
 # parasitics are those of the level's sign-off run at that corner: slow with
@@ -498,4 +512,4 @@ test-reset-domains:
 	@grep -q "reason line 4 matches nothing" $(CHECKS_BUILD)/cases/reset_domains_reasons.log || { echo "reset_domains kept a reason that matches nothing"; exit 1; }
 
 test-checks: test-four-state test-scan-shift test-hold-buffers test-clock-tree test-clock-tree-view test-tm2-spacing test-flat-timing test-hold-by-domain test-readout-assertion test-cell-kinds test-pin-summary test-view-figures test-port-budgets test-csv-table test-hold-breakdown \
-    test-place-checks test-floorplan-spares test-spare-cells test-reset-domains
+    test-place-checks test-floorplan-spares test-spare-cells test-reset-domains test-antenna-strict
