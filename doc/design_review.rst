@@ -193,7 +193,7 @@ Checked and found sound in the reading of the freeze changes: FIFO order, drops 
 Reset domains and the row stream
 --------------------------------
 
-Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layouts of the repairs added RD-4 to RD-6. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
+Three faults of release 1.2's RTL were found by working reset and throughput cases cycle by cycle through Mbabane-SACC interface and the plan, and the first layouts of the repairs added RD-4 to RD-7. Two of them lie where zero-delay simulation cannot look, in a reset that is asserted between two registers' clock edges. The repairs change the RTL of both levels, and the layouts were built again (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,11 @@ Three faults of release 1.2's RTL were found by working reset and throughput cas
      - high
      - One flag a channel, set by the pop of a row's last beat, tells the choice that the head beat starts a row, and the buffer keeps positions without their two low bits (always 0), which frees 38 flops against RD-5's arbiter.
      - The placement stage's scan check (FLW-0923) and the top's stage checks after the tree and at global route.
+   * - RD-7
+     - TR19, the top's first complete layout of release 1.3, passed sign-off, yet the kit's antenna deck, made to count a diode only on the layers that already join it, marked 8 gates in its merged GDS: the ``row_ready`` input cells of three partitions (up to a ratio of 2,484 against 200), four scan-input cells of partition 2, and one top flop fed by a partition's ``csr_rdata``. Each net reaches the gate on a long lower-metal wire and its driver only through a higher layer. The partition's LEF has no antenna figures, so neither the router's diode repair nor the sign-off command sees these gates.
+     - high
+     - Before the top's global route, an antenna diode is placed beside each partition input pin and beside each top gate that a partition output drives, and the router joins it on the lowest layers.
+     - ``make antenna-strict`` on the top's GDS, a step of ``make signoff`` (it failed on TR19 with the 8 gates).
 
 Checked in the reading of the repairs: that no other register of the RTL is cleared by one reset and read by a register of another in the same clock (``make reset-domains`` lists every such entry, and each that remains has a written reason: SRAM accesses cut by the core reset, and unreset data read only under a valid or an acknowledge that the same reset clears); that the drop count, which also jumps at an ADC reset, waits one cycle longer than the flush level; that every bench run passes on the repaired RTL at both levels; and that the row arbiter's assertions (a beat without a credit, a full buffer, a segment started inside its eight beats) hold in every run.
 

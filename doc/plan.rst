@@ -432,6 +432,8 @@ From west to east the strip holds the register port, the top registers and the s
 
 Every port of a partition except clocks and resets is registered inside the partition, and the top registers its side too, so a path between levels is flop, wire, flop. The longest is the trigger from the sequencer at the west end to ``u_chan3``, about 3 mm of buffered wire in one cycle. Top-level signals cannot cross a partition, because the partitions block every layer the top routes on. They run in the strip and in the 29.6 um channels.
 
+The partition's LEF carries no antenna figures, so the router cannot see the gate behind a partition input or the driver behind a partition output. Before the top's global route an antenna diode is placed beside each partition input pin, just outside the partition, and beside each top gate that a partition output drives (``flow/scripts/partition_diodes.tcl``). The router joins each diode on the lowest layers near its pin, so the gate is protected before the long wire of a higher layer is etched (review row RD-7). Clock pins have none, because each is driven from within 13 um of the pin, by the tree's partition tap or the ADC port buffer.
+
 Inside a partition
 ~~~~~~~~~~~~~~~~~~
 

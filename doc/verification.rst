@@ -127,6 +127,8 @@ The scan shift simulation (``make scan-shift``) shifts an alternating pattern an
 
 This answers design review row DR-3: the reset synchronizers pass their pins through in test mode, and a shifted pattern crosses every reset synchronizer's scan flop without resetting a domain.
 
+The antenna check (``make antenna-strict``) runs the kit's antenna deck on the top's merged GDS, edited at run time so that a diode protects a gate only on the layers that already join it. The sign-off command does not check the gates behind the partitions' pins, whose LEF has no antenna figures. The check is a step of ``make signoff``, and its bad case (``tests/cases/checks/antenna_gate.py``, a gate under 300 um of Metal1) is in ``make test-checks``. It failed on TR19's GDS with 8 gates, before the partitions' edge diodes (review row RD-7).
+
 Release 1.2's spare flops are on no chain by design, and the scan shift simulation counts them apart (16 in the channel, 32 at the top, run R13 and TR13), as do the placement checks. The project's checks know the spare cells by their ``spare_`` prefix, and each check that treats them apart has a bad case in ``tests/cases/checks`` on which it fails: a spare flop stitched into a chain, a spare delay cell taken for a hold cell, a cluster that lacks a kind, a tie cell over 8 pins, a spare that is not FIXED, and a cell that breaks the naming. The ECO check (``make test-eco-check``) fails on a copy of the routed channel with one cell added, removed, resized and moved, a net without wires, a gate input on a long stub and a route log that ends on violations.
 
 The ECO rehearsal patches the testbench (``BLOCK_ID`` 0x5ACC0002 and a new status bit) in a copy of the repository and runs it there on the patched RTL and on the ECO's netlist. The locked testbench itself is unchanged in release 1.2 and passes on both levels (run record ECO rehearsal).

@@ -121,6 +121,52 @@ The build was stopped while those 73 nets were being routed again, so TR18 has n
 
 Commit 1f97da8 rewrites one slice of the arbiter's input registers as a cast of a shift, because Icarus, which the four-state check uses, could not compile the slice. Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` prove the module equal to the text that TR18 was built from (2,259 equivalence cells, all proven). The netlist of the new text was not compared with TR18's.
 
+The release build's top (TR19)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=4`` ran again in the release build's clone, moved to commit 4b9296e, with 8 threads for each flow stage. Every channel stage was up to date (R17's digests), so the channel was not built again, and its sign-off with the release bars passed 30 checks. The top (TR19) was built from synthesis on, since the arbiter's text had changed, and its layout differs from TR18's from placement on:
+
+=================================  ==============  ==============
+stage check, func                  TR18            TR19
+=================================  ==============  ==============
+placement, setup                   +0.578 ns       +0.61 ns
+tree, setup (slow)                 -1.290 ns       -0.414 ns
+global route, setup (wires x1.6)   -0.133 ns       -0.222 ns
+global route, fast hold            +0.052 ns       +0.052 ns
+global route, cell area            509,386 um2     505,572 um2
+extracted after routing, setup     +0.588 ns       +0.658 ns
+extracted after routing, hold      -0.005 ns       +0.016 ns
+=================================  ==============  ==============
+
+Neither global route overflowed. TR19's detailed route ended with no violation, the diode repair left no antenna net, and the extracted hold was met, so the route's own hold repair added nothing. The sign-off run with the release bars passed 30 checks and failed one, the record, whose top figures were still release 1.2's and had no row-stream figures. ``signoff run signoff/sacc_top.toml --record`` on the same build then ended ``SIGNOFF PASS sacc_top: 30 passed``, and its figures are the top's rows of ``runs/signoff.csv`` (commit 845b7c6):
+
+.. code-block:: text
+
+   figures: bench_row_cycles_four=1024 bench_row_cycles_lone=506 synth_cells=18894 cell_area_um2=5.0639e+05
+            power_mw=132.94 setup_slack_ns=0.66015 hold_slack_ns=0.015205 timed_endpoints=23928
+   SIGNOFF PASS sacc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both goals hold: 506,394 um2 of cells against 521,374 and 132.94 mW against 133.88. Every own check of ``make signoff`` passed on TR19: scan shift through 34 chains of 91 to 495 flops, 233 hold cells (0.76%), the clock trees, TopMetal2 spacing, hold by domain, flat timing (+0.015 ns, shift, fast), the four-state check and the reset domains. The summary counted 1 of 30 steps failed, the top's sign-off on its record.
+
+Antennas across the partitions' edges (TR20)
+--------------------------------------------
+
+The top's sign-off notes that it does not check the partitions' inputs, since their LEF has no antenna figures, and the router's diode repair sees no gate behind a partition pin either. The kit's antenna deck, run on TR19's merged GDS with one edit (a diode protects a gate only on the layers that already join it, where the kit's deck counts any diffusion on the net), marked 8 gates:
+
+.. code-block:: text
+
+   gate                                             worst cumulative ratio (limit 200)
+   u_chan3 row_ready delay cell (hold2777)          2,484  (Metal5)
+   u_chan2 scan_in[4], scan_in[3], scan_in[0],      429, 376, 299, 253
+           scan_in[2] input cells
+   u_csr/csr_rdata_q[14] (top, from u_chan0)        281    (Metal3)
+   u_chan2 row_ready delay cell                     222
+   u_chan0 row_ready delay cell                     205
+
+In each case the net reaches the gate on a long lower-metal wire and its driver only through a higher layer, so during etching the gate carries the wire's charge alone. ``flow/scripts/partition_diodes.tcl`` now places an antenna diode beside each partition input pin and beside each top gate that a partition output drives, before the top's global route, and legalizes them (commit e3238ae: 372 and 444 diodes, 4,439 um2, largest move 14.2 um on TR19's tree database). ``make antenna-strict`` runs the edited deck on the top's GDS as a step of ``make signoff`` (commit dd0a970). Its bad case, one gate under 300 um of Metal1, fails with ``Ant.b_Metal1`` at 1,290.8.
+
+TR20_PLACEHOLDER
+
 What was not run
 ----------------
 
