@@ -23,16 +23,16 @@ sacc_top,bench_cycles,99725
 sacc_top,bench_row_cycles_four,1024
 sacc_top,bench_row_cycles_lone,506
 sacc_top,bench_spectrum_cycles,16
-sacc_top,cell_area_um2,506394
+sacc_top,cell_area_um2,510431
 sacc_top,core_area_um2,6.36817e+06
 sacc_top,die_area_um2,6.48e+06
-sacc_top,excepted_endpoints,198
+sacc_top,excepted_endpoints,214
 sacc_top,exceptions,12
-sacc_top,hold_slack_ns,0.015205
+sacc_top,hold_slack_ns,0.017827
 sacc_top,max_delays_ns,8.695
 sacc_top,period_ns,8.695
-sacc_top,power_mw,132.944
-sacc_top,setup_slack_ns,0.660151
+sacc_top,power_mw,132.935
+sacc_top,setup_slack_ns,0.561191
 sacc_top,synth_cells,18894
-sacc_top,timed_endpoints,23928
-sacc_top,wire_length_um,2.6248e+06
+sacc_top,timed_endpoints,23936
+sacc_top,wire_length_um,2.62541e+06
