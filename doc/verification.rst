@@ -113,7 +113,7 @@ The sign-off command's coverage check on the RTL of release 1.3 (CI's configurat
 Gate-level simulation
 ---------------------
 
-The sign-off command's gatesim check ran every one of the twelve bench runs on the synthesized netlist and on the final routed netlist of each level, each from four start states (three random seeds and all ones): 24 items at each level, all passed, in the sign-off runs of R9 (1,261 s) and TR5 (2,522 s), again in the release build's run of R10 (669 s), and on the top of release 1.1 in the sign-off run of TR10 (695 s). The runs use the kit's cell models with zero delay, so they show the netlists' function and reset behaviour, not their timing, which the sign-off timing checks and ``make flat-timing`` cover.
+The sign-off command's gatesim check ran every one of the twelve bench runs on the synthesized netlist and on the final routed netlist of each level, each from four start states (three random seeds and all ones): 24 items at each level, all passed, in the sign-off runs of R9 (1,261 s) and TR5 (2,522 s), again in the release build's run of R10 (669 s), on the top of release 1.1 in the sign-off run of TR10 (695 s), and on release 1.3's channel and top in the release build's sign-off runs of R17 and TR20. The runs use the kit's cell models with zero delay, so they show the netlists' function and reset behaviour, not their timing, which the sign-off timing checks and ``make flat-timing`` cover.
 
 Other checks
 ------------

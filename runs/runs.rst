@@ -794,5 +794,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (router)
      - 509,386 (global route)
      - Release 1.3
+   * - TR19
+     - sacc_top
+     - 4b9296e, release build's clone, R17's views
+     - GDS; sign-off with ``--release`` FAIL on the record alone (30 checks passed); ``--record`` on the same build SIGNOFF PASS (30 checks), recorded in 845b7c6; every own check of ``make signoff`` passed
+     - 25,478
+     - +0.660 (sign-off; -0.222 at global route)
+     - 0
+     - +0.015 fast, shift (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 506,394
+     - Release 1.3
+   * - TR20
+     - sacc_top
+     - e3238ae (diodes at the partitions' edges), TR19's placement and tree
+     - GDS; sign-off with ``--release`` FAIL on the record alone, which held TR19's figures (30 checks passed); ``--record`` SIGNOFF PASS, recorded in 374490d; ``--release`` again SIGNOFF PASS (31 checks); every own check of ``make signoff`` and ``make antenna-strict`` passed
+     - 26,222
+     - +0.561 (sign-off; -0.022 at global route)
+     - 0
+     - +0.018 fast (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 510,431
+     - Release 1.3
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.
