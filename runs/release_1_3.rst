@@ -211,9 +211,9 @@ gates over 200 (edited antenna deck)       8                1 (201.4)
    antenna_strict: sacc_top, 2 gate shapes over the kit's ratios, 0 over 220
    antenna_strict: PASS
 
-The flow's own antenna check passed that net, and the kit's deck passes it, since the net carries its driver. The sign-off command's notes on closing for this kit allow a ratio up to 220 under the edited deck, and the check's limit follows them (commit b9a4c58). The first version of the check failed on any marker, and TR20's GDS failed it with this gate.
+The flow's own antenna check passed that net. The kit's unedited deck counts the driver's diffusion as a diode on every layer and then allows a ratio of 20,000 (its rule Ant.e), so it would not mark the gate; it was not run on TR20. The sign-off command's notes on closing for this kit allow a ratio up to 220 under the edited deck, and the check's limit follows them (commit b9a4c58). The first version of the check failed on any marker, and TR20's GDS failed it with this gate.
 
-The summary of that ``make signoff``, shortened:
+The summary of TR20's ``make signoff``, shortened:
 
 .. code-block:: text
 

@@ -92,8 +92,8 @@ def main():
 
     # Findings
     # A marker up to a ratio of 220 stands, as the sign-off command's notes
-    # on closing for this kit allow. The kit's own deck passes such a gate,
-    # since every net here carries a driver.
+    # on closing for this kit allow. The kit's unedited deck counts the
+    # driver's diffusion as a diode and allows 20,000 with one.
     gates = read_markers(report)
     failing = 0
     for (x, y), gate in sorted(gates.items(), key=lambda entry: -entry[1]["ratio"]):

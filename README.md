@@ -99,7 +99,7 @@ The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and
 
 Open, with reasons:
 
-- One gate of the top's own logic, the scan-data input of `u_cfg_port/access_write`, reads an antenna ratio of 201.4 in the top's GDS under the edited deck, against the kit's 200. It stands under the check's limit of 220, which the sign-off command's notes on closing allow for this kit, and both the flow's antenna check and the kit's own deck pass it.
+- One gate of the top's own logic, the scan-data input of `u_cfg_port/access_write`, reads an antenna ratio of 201.4 in the top's GDS under the edited deck, against the kit's 200. It stands under the check's limit of 220, which the sign-off command's notes on closing allow for this kit. The flow's antenna check passed it, and the kit's unedited deck, which counts the net's driver as a diode, allows 20,000 there (not run).
 - The channel's utilization is 52.3% against the specification's 52%, within the project's rounding to 52.4%.
 - The channel's hold slack in shift at the fast corner is +0.016 ns, and the top's at the fast corner +0.018 ns.
 - A core reset now reaches the cfg side through a synchronizer, so an acknowledge can still rise in its first 2 or 3 cfg_clk cycles. The bench's `+test=cfg_reset` counts such an acknowledge as given before the reset, where it counted it as given after (Verification, Runs).
