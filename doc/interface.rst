@@ -293,7 +293,7 @@ The trigger inputs (``trig_valid``, ``trig_pump_on``, ``trig_first``, ``trig_las
 Resets
 ------
 
-Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; each clock that a reset reaches must run for at least that length before the pin rises. An ADC clock may stop, or not yet run, while its own reset pin is held low, and ``core_rst_n`` then needs no edges of it. Each clock may run at its rated frequency or below. An ``adcN_clk`` faster than ``clk_core`` overfills the FIFO, which drops words and counts them in ``DROPPED_WORDS``, as long as ``adcN_clk`` stays below 15 times ``clk_core`` (the count of drops crosses as a 4-bit Gray count, sampled once a clk_core cycle). At lower frequencies a reset still spans the edge counts given for 100 ns. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
+Each domain has its own reset pin. A reset is asserted asynchronously and released through a synchronizer in each domain that it reaches. Each pin must be held low for at least 100 ns, which spans at least 5 cfg_clk, 8 adc_clk and 11 clk_core rising edges; each clock that a reset reaches must run for at least that length before the pin rises. An ADC clock may stop, or not yet run, while its own reset pin is held low, and ``core_rst_n`` then needs no edges of it. Each clock may run at its rated frequency or below, with ``clk_core`` always faster than ``cfg_clk``. An ``adcN_clk`` faster than ``clk_core`` overfills the FIFO, which drops words and counts them in ``DROPPED_WORDS``, as long as ``adcN_clk`` stays below 15 times ``clk_core`` (the count of drops crosses as a 4-bit Gray count, sampled once a clk_core cycle). At lower frequencies a reset still spans the edge counts given for 100 ns. Internal logic leaves reset at most 3 cycles of its own clock after the pin rises.
 
 .. list-table::
    :header-rows: 1
