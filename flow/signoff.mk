@@ -150,9 +150,16 @@ HANDOFF_COPIES_sacc_channel = $(call handoff_copies,sacc_channel,$(channel_RESUL
     $(foreach corner,$(VIEW_CORNERS),sacc_channel_shift_$(corner).lib=$(CHANNEL_ABSTRACT)/shift/sacc_channel_$(corner).lib)
 HANDOFF_COPIES_sacc_top = $(call handoff_copies,sacc_top,$(TOP_ROUTE_RESULTS))
 
-# The top's LEF and Liberty are written here, and need these files
-HANDOFF_WRITTEN_sacc_top = sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
-HANDOFF_NEEDS_sacc_top = sacc_top.lef=$(TOP_FINAL).odb \
+# The routed database of each level, from which views are written here
+HANDOFF_DB_sacc_channel = $(CHANNEL_FINAL).odb
+HANDOFF_DB_sacc_top = $(TOP_FINAL).odb
+
+# The top's LEF and Liberty and each level's netlist with supply pins are
+# written here, and need these files
+HANDOFF_WRITTEN_sacc_channel = sacc_channel.pg.v
+HANDOFF_WRITTEN_sacc_top = sacc_top.pg.v sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
+HANDOFF_NEEDS_sacc_channel = sacc_channel.pg.v=$(CHANNEL_FINAL).odb
+HANDOFF_NEEDS_sacc_top = sacc_top.pg.v=$(TOP_FINAL).odb sacc_top.lef=$(TOP_FINAL).odb \
     $(foreach corner,$(PARASITIC_CORNERS),sacc_top.lib=$(SIGNOFF_BUILD)/sacc_top/parasitics/$(corner).spef) \
     $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib=$(TOP_ROUTE_VIEWS)/sacc_channel_$(corner).lib \
         sacc_top_shift_$(corner).lib=$(TOP_ROUTE_VIEWS)/shift/sacc_channel_$(corner).lib)
@@ -218,6 +225,10 @@ handoff-sacc_channel handoff-sacc_top: handoff-%:
 	done; \
 	exit $$missing
 	$(HANDOFF_VIEWS_$*)
+	PG_NETLIST_DB=$(HANDOFF_DB_$*) PG_NETLIST=$(HANDOFF)/$*/$*.pg.v \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/scripts/pg_netlist.tcl > $(HANDOFF)/$*.pg.log 2>&1 || \
+	    { cat $(HANDOFF)/$*.pg.log; exit 1; }
+	@grep "^pg_netlist:" $(HANDOFF)/$*.pg.log
 
 	@cd $(HANDOFF)/$* && for pair in $(HANDOFF_COPIES_$*); do cp $${pair#*=} $${pair%%=*}; done
 
@@ -229,8 +240,8 @@ handoff-sacc_channel handoff-sacc_top: handoff-%:
 	    done; \
 	    for name in $(HANDOFF_WRITTEN_$*); do \
 	        [ -s $$name ] || continue; \
-	        case $$name in *.lef) how=write_abstract_lef ;; *) how=write_timing_model ;; esac; \
-	        echo "$$name  $$(stat -c %s $$name)  $$(sha256sum < $$name | cut -d' ' -f1)  $$how of $(patsubst $(PROJECT_DIR)/%,%,$(TOP_FINAL)).odb$$(case $$name in *.lib) echo " and the sign-off SPEF" ;; esac)"; \
+	        case $$name in *.lef) how=write_abstract_lef ;; *.pg.v) how="write_verilog -include_pwr_gnd" ;; *) how=write_timing_model ;; esac; \
+	        echo "$$name  $$(stat -c %s $$name)  $$(sha256sum < $$name | cut -d' ' -f1)  $$how of $(patsubst $(PROJECT_DIR)/%,%,$(HANDOFF_DB_$*))$$(case $$name in *.lib) echo " and the sign-off SPEF" ;; esac)"; \
 	    done; \
 	} > MANIFEST
 
