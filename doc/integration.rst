@@ -126,9 +126,13 @@ Hand-off views
      - the same, with the shift constraints; the top's shift views with the channel's shift views
      - the top's sign-off in shift, which reads the channel's shift views
    * - netlist (``LEVEL.v``)
-     - gate-level simulation and chip-level LVS; scan stitched
-     - ``6_final.v``
-     - the sign-off command's gate-level simulation (every bench run from four start states) and ``make scan-shift``
+     - gate-level simulation and chip timing; scan stitched
+     - ``write_verilog`` of the routed database, without the fill and decap cells
+     - the netlist of the sign-off command's gate-level simulation (every bench run from four start states), byte for byte; ``make scan-shift``, which reads the flow's ``6_final.v``
+   * - netlist with supply pins (``LEVEL.pg.v``)
+     - chip-level LVS
+     - ``write_verilog -include_pwr_gnd`` of the routed database, without the fill and decap cells
+     - the netlist that the sign-off command's LVS compared, byte for byte
    * - SPEF (``LEVEL_CORNER.spef``)
      - chip-level timing with the block's own parasitics
      - the level's sign-off extraction at each corner: slow with maximum RC, fast with minimum RC

@@ -140,7 +140,7 @@ PARASITIC_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # level's sign-off run leave, as NAME=SOURCE. The parasitics are the sign-off
 # run's own extraction, one for each corner, since the flow extracts only the
 # kit's nominal RC.
-handoff_copies = $(1).odb=$(2)/6_final.odb $(1).gds=$(2)/6_final.gds $(1).v=$(2)/6_final.v \
+handoff_copies = $(1).odb=$(2)/6_final.odb $(1).gds=$(2)/6_final.gds \
     $(foreach corner,$(PARASITIC_CORNERS),$(1)_$(corner).spef=$(SIGNOFF_BUILD)/$(1)/parasitics/$(corner).spef) \
     $(foreach mode,func shift,$(1).$(mode).sdc=$(PROJECT_DIR)/constraints/$(1).$(mode).sdc)
 
@@ -154,12 +154,12 @@ HANDOFF_COPIES_sacc_top = $(call handoff_copies,sacc_top,$(TOP_ROUTE_RESULTS))
 HANDOFF_DB_sacc_channel = $(CHANNEL_FINAL).odb
 HANDOFF_DB_sacc_top = $(TOP_FINAL).odb
 
-# The top's LEF and Liberty and each level's netlist with supply pins are
-# written here, and need these files
-HANDOFF_WRITTEN_sacc_channel = sacc_channel.pg.v
-HANDOFF_WRITTEN_sacc_top = sacc_top.pg.v sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
-HANDOFF_NEEDS_sacc_channel = sacc_channel.pg.v=$(CHANNEL_FINAL).odb
-HANDOFF_NEEDS_sacc_top = sacc_top.pg.v=$(TOP_FINAL).odb sacc_top.lef=$(TOP_FINAL).odb \
+# Each level's netlists and the top's LEF and Liberty are written here, and
+# need these files
+HANDOFF_WRITTEN_sacc_channel = sacc_channel.v sacc_channel.pg.v
+HANDOFF_WRITTEN_sacc_top = sacc_top.v sacc_top.pg.v sacc_top.lef $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib sacc_top_shift_$(corner).lib)
+HANDOFF_NEEDS_sacc_channel = sacc_channel.v=$(CHANNEL_FINAL).odb
+HANDOFF_NEEDS_sacc_top = sacc_top.v=$(TOP_FINAL).odb sacc_top.lef=$(TOP_FINAL).odb \
     $(foreach corner,$(PARASITIC_CORNERS),sacc_top.lib=$(SIGNOFF_BUILD)/sacc_top/parasitics/$(corner).spef) \
     $(foreach corner,$(VIEW_CORNERS),sacc_top_$(corner).lib=$(TOP_ROUTE_VIEWS)/sacc_channel_$(corner).lib \
         sacc_top_shift_$(corner).lib=$(TOP_ROUTE_VIEWS)/shift/sacc_channel_$(corner).lib)
@@ -225,10 +225,10 @@ handoff-sacc_channel handoff-sacc_top: handoff-%:
 	done; \
 	exit $$missing
 	$(HANDOFF_VIEWS_$*)
-	PG_NETLIST_DB=$(HANDOFF_DB_$*) PG_NETLIST=$(HANDOFF)/$*/$*.pg.v \
-	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/scripts/pg_netlist.tcl > $(HANDOFF)/$*.pg.log 2>&1 || \
-	    { cat $(HANDOFF)/$*.pg.log; exit 1; }
-	@grep "^pg_netlist:" $(HANDOFF)/$*.pg.log
+	NETLIST_DB=$(HANDOFF_DB_$*) NETLIST_DIR=$(HANDOFF)/$* \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/scripts/handoff_netlists.tcl > $(HANDOFF)/$*.netlists.log 2>&1 || \
+	    { cat $(HANDOFF)/$*.netlists.log; exit 1; }
+	@grep "^handoff_netlists:" $(HANDOFF)/$*.netlists.log
 
 	@cd $(HANDOFF)/$* && for pair in $(HANDOFF_COPIES_$*); do cp $${pair#*=} $${pair%%=*}; done
 
@@ -240,7 +240,7 @@ handoff-sacc_channel handoff-sacc_top: handoff-%:
 	    done; \
 	    for name in $(HANDOFF_WRITTEN_$*); do \
 	        [ -s $$name ] || continue; \
-	        case $$name in *.lef) how=write_abstract_lef ;; *.pg.v) how="write_verilog -include_pwr_gnd" ;; *) how=write_timing_model ;; esac; \
+	        case $$name in *.lef) how=write_abstract_lef ;; *.pg.v) how="write_verilog -include_pwr_gnd" ;; *.v) how=write_verilog ;; *) how=write_timing_model ;; esac; \
 	        echo "$$name  $$(stat -c %s $$name)  $$(sha256sum < $$name | cut -d' ' -f1)  $$how of $(patsubst $(PROJECT_DIR)/%,%,$(HANDOFF_DB_$*))$$(case $$name in *.lib) echo " and the sign-off SPEF" ;; esac)"; \
 	    done; \
 	} > MANIFEST
