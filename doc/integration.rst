@@ -95,7 +95,7 @@ The LEF abstract of the block carries no antenna figures. Every input is buffere
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.3 come from the release build (runs R17 and TR20, ``runs/release_1_3.rst``), and their manifests, which name commit 374490d, the clone's commit when the views were written, are kept in ``runs/handoff_1_3/`` so that a rebuild can be compared with them view by view. The LEF of each level is the same, byte for byte, as release 1.2's and release 1.1's, so chip integration sees the same macro. Release 1.3 changes the RTL of both levels (the reset-domain and row-stream repairs) and no port, and adds antenna diodes at the partitions' edges inside the top. Release 1.2's views came from the release build of commit 69856cd (runs R14 and TR14, ``runs/release_1_2.rst``, manifests in ``runs/handoff_1_2/``), and release 1.1's from commit 0893241 (runs R11 and TR12). The figures elsewhere in these notes were measured on release 1.1 (runs R10 and TR10) unless they name a run of a later release. Release 1.3's own figures are in the README.
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL`` from the databases that ``make signoff`` left, with a ``MANIFEST`` that gives each file's size, its SHA-256 checksum, the commit and the file it came from. The views of release 1.3 come from the release build (runs R17 and TR20, ``runs/release_1_3.rst``), and their manifests, which name commit 3036187, the clone's commit when the views were written, are kept in ``runs/handoff_1_3/`` so that a rebuild can be compared with them view by view. They were first written at commit 374490d with the flow's ``6_final.v`` as the netlist, which has no antenna diodes and no supply pins. The second writing changed the netlists alone. The LEF of each level is the same, byte for byte, as release 1.2's and release 1.1's, so chip integration sees the same macro. Release 1.3 changes the RTL of both levels (the reset-domain and row-stream repairs) and no port, and adds antenna diodes at the partitions' edges inside the top. Release 1.2's views came from the release build of commit 69856cd (runs R14 and TR14, ``runs/release_1_2.rst``, manifests in ``runs/handoff_1_2/``), and release 1.1's from commit 0893241 (runs R11 and TR12). The figures elsewhere in these notes were measured on release 1.1 (runs R10 and TR10) unless they name a run of a later release. Release 1.3's own figures are in the README.
 
 .. list-table::
    :header-rows: 1

@@ -228,7 +228,9 @@ Every own check of ``make signoff`` passed on TR20: scan shift through 34 chains
 Hand-off
 --------
 
-``make handoff TOP_ROUTE_CORES=2`` wrote the 15 views of each level from R17 and TR20, each Liberty view in a session of its own corner and mode. Their manifests are in ``runs/handoff_1_3/``. The LEF of each level is byte for byte release 1.2's (SHA-256 4f60672d... for the channel and c46dad79... for the top).
+``make handoff TOP_ROUTE_CORES=2`` wrote the 15 views of each level from R17 and TR20, each Liberty view in a session of its own corner and mode. The LEF of each level is byte for byte release 1.2's (SHA-256 4f60672d... for the channel and c46dad79... for the top).
+
+That hand-off netlist was the flow's ``6_final.v``, which leaves out every physical-only master, the antenna diodes included, and has no supply pins. The top's SPEF names the pins of its 866 connected diodes, so ``sta`` reading the hand-off netlist and SPEF warned 866 times (``Warning 1648 ... instance partition_diode_1:A not found``) and left their 1.1 fF each out of the net loads, and an LVS against the GDS had no netlist with the diodes and supplies. ``make handoff`` now writes both netlists from the routed database (``flow/scripts/handoff_netlists.tcl``, commits d68ea49 and 3036187), leaving out the fill and decap cells alone: ``LEVEL.v`` with the diodes, and ``LEVEL.pg.v`` with supply pins. In the same clone at commit 3036187 it wrote 16 views of each level from the same databases. Compared with ``cmp``, ``sacc_top.v`` and ``sacc_channel.v`` are byte for byte the netlists of the sign-off command's gate-level simulation of TR20 and R17, and the two ``.pg.v`` files those of its LVS. The other 14 views of each level have the checksums of the first writing. ``sta`` reading the new ``sacc_top.v`` and the slow SPEF gave no warning of a missing pin. The manifests in ``runs/handoff_1_3/`` are those of the second writing.
 
 What was not run
 ----------------

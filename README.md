@@ -54,7 +54,7 @@ The project needs the installed tools of the chip machine: OpenROAD-flow-scripts
 | `make abstract-channel` | the channel's LEF and its Liberty views of both modes for the top, one corner and mode per session, timed with the sign-off command's extraction of each corner (`CHANNEL_VIEW_STAGE=placed` takes them from the placed channel) |
 | `make cts-top`, `make grt-top`, `make route-top`, `make gds-top` | the top's later stages |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars), and the project's own checks, with a summary table; it passes only if both levels end SIGNOFF PASS |
-| `make handoff` | routed database, GDS, LEF, Liberty of each mode and corner, netlist, SPEF of each corner and SDC of each mode for both levels in `build/handoff`, with a manifest of sizes and checksums |
+| `make handoff` | routed database, GDS, LEF, Liberty of each mode and corner, netlist without and with supply pins, SPEF of each corner and SDC of each mode for both levels in `build/handoff`, with a manifest of sizes and checksums |
 | `make four-state`, `make scan-shift`, `make hold-buffers`, `make clock-tree`, `make tm2-spacing`, `make flat-timing`, `make hold-by-domain`, `make utilization`, `make reset-domains`, `make antenna-strict` | the project's own checks, each with `LEVEL=sacc_channel` or `LEVEL=sacc_top` where it applies |
 | `make cell-kinds`, `make hold-breakdown`, `make port-budgets`, `make pin-summary`, `make view-figures` | reports: placed cells by kind, hold cells by the stage that added them and the endpoint that they protect, slack at the ports by group, pins and straps of the hand-off LEF, and the figures of the hand-off Liberty |
 | `make spare-cells` | the spare cells of a level by kind: count, area, use, the farthest distance to each kind, and the clock and reset buffers with a free load near each cluster |
@@ -94,6 +94,8 @@ Release 1.3 repairs three faults of release 1.2's RTL and changes no port or reg
 - The top's goals grow by the repairs' own cost, measured on the synthesized netlists before the layout (SC1).
 
 The release build is one clone of the repository with 8 threads for each flow stage. The channel (R17) was built and signed off at commit 5bfa7c9, and the same clone, moved to later commits whose channel inputs are the same, reused it by its stage digests. The top was built from synthesis at commit 4b9296e (TR19), and again from its global route at e3238ae with the diodes (TR20). TR20's sign-off with the release bars failed its record alone, which held TR19's figures (its excepted endpoints rose from 198 to 214); its figures were recorded (commit 374490d) and the release run on the same build then passed 31 checks. `make signoff` ran every own check on TR20, and `make antenna-strict` ran on its GDS on its own, since that step came after the build had started.
+
+The hand-off views were written again from the same databases at commit 3036187, which adds each level's netlist with supply pins for chip-level LVS and keeps the antenna diodes in both netlists (the flow's `6_final.v`, the first hand-off netlist, left them out although the SPEF names their pins). Each netlist is byte for byte the one that the sign-off command simulated or compared in LVS, and the other 14 views of each level are byte for byte those first written.
 
 The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and CI. The null ECO (`eco/null`) moves a tied input of a spare cluster and applies to any layout with spares. It was run on releases 1.1 and 1.2, not on 1.3. The rehearsal (`eco/rehearsal`) runs at commit 1d675c5, whose RTL its patches and change list follow.
 
