@@ -1,5 +1,5 @@
-The kit's full DRC deck on both levels (R10, TR7, TR10)
-=======================================================
+The kit's full DRC deck on both levels (R10, TR7, TR10, R17, TR20)
+==================================================================
 
 The sign-off command runs the kit's main DRC rules at every level, but a ``--release`` run over 10,000 cells leaves out the kit's extra rules, and so did every sign-off run of the top and the channel's release runs. On the first pass's top the deck with those rules had not ended after three hours. This record is of the runs with the extra rules on.
 
@@ -44,6 +44,24 @@ On the top of release 1.1 (TR10, in the main build at commit d7caa62, while the 
            note: density was not checked
 
 No marker, in 58 minutes; the longest of the extra decks ran 46 minutes. The channel of release 1.1 is release 1.0's channel, so its run above stands for it. No marker had to be fixed at either level.
+
+Release 1.3
+-----------
+
+On release 1.3's GDS (R17 and TR20, in the release build's folder, from a checkout of commit 3036187, whose flow and deck settings are those of the release), the two runs side by side with four workers each, beside the null ECO's runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4050 s
+           note: black boxes, not checked inside: sacc_channel (passed in build/signoff/sacc_channel/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   PASS  drc          3 of 3 items passed, 822 s        (sacc_channel)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Each deck item reads ``ran 862 KLayout rules``, with no marker at either level. The top took 68 minutes on a loaded machine, and its partition-edge diodes added no marker.
 
 What was not run
 ----------------

@@ -1,5 +1,5 @@
-Metal-only ECO flow and the null ECO (E2, TE1, E3, TE2)
-=======================================================
+Metal-only ECO flow and the null ECO (E2, TE1, E3, TE2, E4, TE3)
+================================================================
 
 A metal-only ECO starts from the final database of a level's build, reconnects pins of cells that are already placed, and routes only the nets that it touches. ``make eco-top ECO=NAME`` (or ``make eco-channel``) reads the change list ``eco/NAME/LEVEL.tcl``, and writes the flow variant ``eco_NAME`` beside the level's ``base`` results: ``6_1_fill.odb`` from the ECO's route, then ``6_final.odb``, DEF, netlist, SPEF and GDS from the flow's own final report and GDS steps (the top's GDS with the channel's, as ``make gds-top`` builds it). The base layout is never rebuilt, and a missing ``6_final.odb`` stops the ECO.
 
@@ -123,6 +123,40 @@ nets_rerouted          2           2
 =====================  ==========  ==========
 
 E3's sign-off ended ``SIGNOFF PASS sacc_channel: 31 passed; not applicable: rebuilt, levels, faults``, with ``frozen`` among the checks that passed and R13's figures (setup +0.177 ns, hold +0.065 ns). TE2's ended ``SIGNOFF FAIL sacc_top (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults``. Its ``frozen``, ``routing``, ``antenna``, ``drc``, ``lvs`` and record checks passed, and the one failure is the base layout's own: TR13's power of 131.57 mW is over the project's goal of 131.5 mW (Spare cells at both levels). The ECO's figures are TR13's (setup +0.642 ns, hold +0.0003 ns).
+
+Release 1.3's null ECO (E4, TE3)
+--------------------------------
+
+The same change list ran on release 1.3's databases, the channel of run R17 (E4) and the top of run TR20 (TE3), in the release build's folder from a checkout of commit 3036187, with 4 threads and ``make eco-channel ECO=null`` and ``make eco-top ECO=null``. The top now holds the partition-edge diodes, which the ECO neither moves nor adds to. The routes:
+
+.. code-block:: text
+
+   [INFO FLW-1135] spare_c00_buf_0/A on spare_c00_high_0, was spare_c00_low_2
+   [INFO FLW-1139] 2 nets routed again: spare_c00_low_2, spare_c00_high_0
+   [INFO DRT-0199]   Number of violations = 3.        (channel; 1 at the top)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-1141] 20 non-default-rule nets kept, 0 of them moved by the router   (187 at the top)
+
+The ECO check passed on both levels with no cell added, removed, resized or moved, no router violation, every net routed and no antenna net. ``make eco-channel`` took about 10 minutes and ``make eco-top`` about 27, beside the full DRC runs of release 1.3 (The kit's full DRC deck on both levels). Each ECO was signed off with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/sacc_channel.toml -D eco=null -D flow_variant=eco_null -j 4 --out ...
+   SIGNOFF PASS sacc_channel: 31 passed; not applicable: rebuilt, levels, faults
+   signoff run signoff/sacc_top.toml -D eco=null -D flow_variant=eco_null -j 6 --out ...
+   SIGNOFF PASS sacc_top: 32 passed; not applicable: rebuilt, faults
+
+=====================  ==========  ==========
+``[frozen]`` figure    E4          TE3
+=====================  ==========  ==========
+cells_added            0           0
+cells_removed          0           0
+cells_resized          0           0
+cells_moved            0           0
+nets_rerouted          2           2
+=====================  ==========  ==========
+
+Every ``[frozen]`` item (base layers, placement, pins, pin order, outline) read ``0 changes``. The figures are those of R17 and TR20: setup +0.189 ns and hold +0.016 ns for the channel, +0.561 ns and +0.018 ns for the top, and the record check passed at both levels.
 
 What was not run
 ----------------

@@ -235,7 +235,6 @@ That hand-off netlist was the flow's ``6_final.v``, which leaves out every physi
 What was not run
 ----------------
 
-- The kit's extra DRC rules and the density rules were not run on release 1.3's layouts.
-- The null ECO was not run on release 1.3.
+- The kit's density rules were not run on release 1.3's layouts. The extra DRC rules and the null ECO were run after the release, on the same databases (``runs/drc_full_deck.rst``, ``runs/eco_null.rst``): no DRC marker at either level, and both ECOs ended SIGNOFF PASS.
 - ``make antenna-strict`` was not run on the channel's own GDS, whose inputs have no metal outside the partition there, and ran on TR20's GDS outside ``make signoff``.
 - The clone's build of TR20 is not a build from an empty ``build/``: the channel is R17's and the top's synthesis, placement and tree are TR19's, each reused by its digests.

@@ -818,5 +818,29 @@ The rows below come from later stages, with the stage checks' parasitics for eac
      - 0 (sign-off)
      - 510,431
      - Release 1.3
+   * - E4
+     - sacc_channel
+     - 3036187, on R17 in the release build's folder
+     - null ECO, sign-off PASS (31 checks, frozen among them)
+     - 10,576
+     - +0.189 (sign-off)
+     - 0
+     - +0.016 fast, shift (sign-off)
+     -
+     - 0 (sign-off)
+     - 211,884
+     - Metal-only ECO flow and the null ECO
+   * - TE3
+     - sacc_top
+     - 3036187, on TR20 in the release build's folder
+     - null ECO, sign-off PASS (32 checks, frozen among them)
+     - 26,222
+     - +0.561 (sign-off)
+     - 0
+     - +0.018 fast (sign-off)
+     -
+     - 0 (sign-off)
+     - 510,431
+     - Metal-only ECO flow and the null ECO
 
 Scan chains after P2: adc_clk chains of 370, 361 and 362 flops, clk_core chains of 429, 419 and 418. After P4: nine clk_core chains of 497 to 499 flops and one cfg_clk chain of 90.

@@ -33,7 +33,7 @@ Release 1.3 (see Release 1.3 below) repairs the ADC reset's and the register por
 | spare cells | about 1% of the cell area, each kind within the plan's distance of every placed cell | channel 168 cells, 2,322 um2, 1.10%, within 355 um (plan 370); top 336 cells, 4,645 um2, 0.91%, within 1,597 um (plan 1,600, set by the ADC port buffers) (`make spare-cells`) | R17, TR20 |
 | static IR drop | 1.5% per level | channel 0.041%, top 0.068% (sign-off ir) | R17, TR20 |
 | antennas | none | none at either level (sign-off antenna); in the top's merged GDS, with a diode counted only on the layers that join it, one gate at a ratio of 201.4, which stands under the check's limit of 220 (`make antenna-strict`) | R17, TR20 |
-| DRC | none | none at either level, with the kit's main rules (sign-off drc); the extra rules were not run on releases 1.2 and 1.3 | R17, TR20 |
+| DRC | none | none at either level, with the kit's main rules (sign-off drc) and with its extra rules (`runs/drc_full_deck.rst`); the extra rules were not run on release 1.2 | R17, TR20 |
 | LVS | clean | clean at both levels | R17, TR20 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line is over 5 um wide (`make tm2-spacing`) | TR20 |
 
@@ -97,7 +97,7 @@ The release build is one clone of the repository with 8 threads for each flow st
 
 The hand-off views were written again from the same databases at commit 3036187, which adds each level's netlist with supply pins for chip-level LVS and keeps the antenna diodes in both netlists (the flow's `6_final.v`, the first hand-off netlist, left them out although the SPEF names their pins). Each netlist is byte for byte the one that the sign-off command simulated or compared in LVS, and the other 14 views of each level are byte for byte those first written.
 
-The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and CI. The null ECO (`eco/null`) moves a tied input of a spare cluster and applies to any layout with spares. It was run on releases 1.1 and 1.2, not on 1.3. The rehearsal (`eco/rehearsal`) runs at commit 1d675c5, whose RTL its patches and change list follow.
+The ECO scripts and patches of release 1.2 stay in `eco/`, outside the build and CI. The null ECO (`eco/null`) moves a tied input of a spare cluster and applies to any layout with spares. It was run on releases 1.1, 1.2 and 1.3, and on 1.3 (runs E4 and TE3, `runs/eco_null.rst`) both levels' ECOs ended SIGNOFF PASS with no base-layer change. The rehearsal (`eco/rehearsal`) runs at commit 1d675c5, whose RTL its patches and change list follow.
 
 Open, with reasons:
 
@@ -106,7 +106,7 @@ Open, with reasons:
 - The channel's hold slack in shift at the fast corner is +0.016 ns, and the top's at the fast corner +0.018 ns.
 - A core reset now reaches the cfg side through a synchronizer, so an acknowledge can still rise in its first 2 or 3 cfg_clk cycles. The bench's `+test=cfg_reset` counts such an acknowledge as given before the reset, where it counted it as given after (Verification, Runs).
 - The top's four mutant survivors and one control survivor stand as listed misses (Verification, Mutants).
-- The kit's extra DRC rules and its density rules were not run on release 1.3's layouts, and the null ECO was not run on them.
+- The kit's density rules were not run on release 1.3's layouts. The block has no metal fill of its own, so its density is set by the chip's fill.
 
 ## Release 1.2
 
